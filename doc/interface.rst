@@ -1,0 +1,590 @@
+Interface
+=========
+
+This document gives what is seen at the ports and registers of ``ecmp_top``
+and of its hardened partition ``ecmp_slice``. Cycle counts are core cycles
+(727 ps) unless a fabric cycle is named. An edge is a rising edge of the
+clock named.
+
+Descriptor and result
+---------------------
+
+The descriptor is 160 bits wide and is presented with ``west_valid`` (slice)
+or ``westN_valid`` (top) for exactly one core cycle. There is no back
+pressure.
+
+.. list-table:: Descriptor ``west_desc``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 103:0
+     - key
+     - flow key, hashed
+   * - 111:104
+     - group
+     - ECMP group, index into the group table
+   * - 125:112
+     - length
+     - bytes, added to the bin and link counts
+   * - 157:126
+     - handle
+     - returned unchanged
+   * - 159:158
+     - spare
+     - ignored
+
+.. list-table:: Result ``east_result``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - handle
+     - from the descriptor
+   * - 37:32
+     - member
+     - member link, 0 when the group entry is invalid
+   * - 51:38
+     - length
+     - from the descriptor
+   * - 52
+     - invalid
+     - the group entry was invalid; nothing was counted
+   * - 53
+     - moved
+     - the member came from a committed move override (late binding)
+   * - 55:54
+     - spare
+     - always 0
+
+Every accepted descriptor gives exactly one result, in order. The slice's
+latency is 9 cycles: a descriptor loaded into the west port register at
+edge 0 has its result loaded into the east result register at edge 9. At the
+top the west pins are sampled directly by the slice's west port register and
+the east pins are driven by the slice's east result register, so the latency
+from the sampling edge to the edge after which the result stands at the east
+pins is also 9. The limits are 10 (slice) and 12 (top).
+
+Lookup
+------
+
+The hash is CRC-32 with the IEEE 802.3 polynomial in its reflected form
+(0xEDB88320), initial value 0xFFFFFFFF and final inversion, over 14 bytes:
+bytes 0 to 12 are the key, least significant byte first (byte 0 is
+``key[7:0]``), and byte 13 is the group. For a key of zero and group 0 the
+hash is 0xD1BB79C7, and for key bytes 1 to 13 (byte 0 is 1) and group 7 it is 0xDFD8A5DA.
+
+.. list-table:: Group table entry (32 bits, 256 entries)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - base, first bin of the group
+   * - 22:11
+     - count, number of bins (1 to 2,048)
+   * - 25:23
+     - link set, index of one of eight 64-bit link masks
+   * - 31:26
+     - reserved, written as given and read back
+
+An entry is valid when count is not zero and base + count is at most 2,048.
+The bin is ``base + ((hash[15:0] * count) >> 16)``, which lies in
+``base`` to ``base + count - 1``.
+
+The bin map holds one 6-bit member for each of the 2,048 bins. The member
+is the result's member, unless a move overrides it (see Move protocol).
+
+A descriptor whose group entry is invalid gets member 0 and the invalid
+bit, and changes no count, stamp, interval flag, link count or heavy list.
+Groups whose bin ranges overlap must share a link set; the hardware does not
+check this.
+
+Counts and stamps
+-----------------
+
+Each bin has a 24-bit byte count and an 8-bit last-seen stamp. Every valid
+descriptor adds its length to its bin's count, saturating at 16,777,215,
+and sets the stamp to the current tick. The count restarts from zero at the
+first descriptor of the bin in each interval. Each slice also keeps a 32-bit
+byte count for each of the 64 links, saturating, to which every valid
+descriptor adds its length under its final member.
+
+Ticks are counted modulo 255 (0 to 254). The stamp value 255 means long
+idle. A bin is idle for a move when its stamp is 255 or when
+``(tick - stamp) mod 255`` is greater than the programmed gap (0 to 127).
+In maintenance slots that nothing else uses, each slice scans its 1,024
+counter words in turn and writes 255 into every stamp whose age is 128 ticks
+or more. A full scan takes at most 1,024 free slots, which is at most
+16,384 cycles when every other slot is taken, and the tick is at least 256
+cycles long, so an age never passes 192 before it is marked and a stamp
+never wraps. The count is kept as it is.
+
+Requests that meet on one resource
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two descriptors on one bin, back to back or up to three cycles apart
+     - The second adds to the first's sum. Forwarding compares counter word
+       addresses (bin pairs) and forwards whole words, the newest write
+       winning, so the other bin of the word is never read from a word that
+       is being written in the same cycle.
+   * - A counter read and a counter write of one word at one edge
+     - The read data of the macro is not used; the forwarded word is.
+   * - A bin map write against a lookup
+     - Map writes are made only in maintenance slots, in which the map's
+       read port is idle. A lookup before the write's slot reads the old
+       member, a lookup after it the new one.
+   * - A move against a software map or group table write
+     - The table access engine runs one at a time. A software write waits
+       until the move has ended (committed or aborted, with its map write
+       done), and a move is not armed while a software write is pending.
+   * - The interval end against descriptors in flight
+     - The pulse marks exactly one pipeline position. The descriptor in
+       that position (or the empty cycle) is the first of the new interval
+       for its bin count, its link count and its heavy-list insert.
+       Descriptors ahead of it count in the old interval.
+   * - Two maintenance operations in one slot
+     - Cannot happen; the order of choice is table access, move check, map
+       write of a committed move, stamp scan.
+   * - Group table write against a lookup of the same group
+     - The write is made in a maintenance slot at the lookup stage; lookups
+       before it use the old entry, those after it the new.
+
+Slice pipeline
+--------------
+
+Cycle n is the cycle in which a descriptor sits in the west port register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - n
+     - group table read; first half of CRC-32
+   * - n+1
+     - group entry returns; CRC-32 completes
+   * - n+2
+     - carry-save reduction of hash x count with base as one more row
+   * - n+3
+     - final adder gives the bin; entry validity
+   * - n+4
+     - bin map and counter word read; interval flag read and set; move
+       watch compare; forwarding compare; interval marker enters
+   * - n+5
+     - map word and counter word registered
+   * - n+6
+     - member lane and counter half selected; forwarding; length added;
+       stamp set
+   * - n+7
+     - sum written to the counter macro
+   * - n+8
+     - late binding of the member; link count; heavy-list insert
+   * - n+9
+     - east result register
+
+A maintenance slot is a cycle in which the west port register holds no
+descriptor. The parser leaves at least one in every eight cycles. A
+maintenance operation rides the pipeline in that position.
+
+Initialization after core reset
+-------------------------------
+
+Let edge 0 be the first edge at which the slice samples ``core_rst_n``
+high. For the next 256 cycles the slice writes every group table entry with
+zero (count 0, so invalid) and every counter word with count 0 and stamp
+255. Descriptors loaded into the west port register before edge 258 are
+dropped and give no result. From edge 258 on every descriptor is accepted.
+At the top, the slice's ``core_rst_n`` is the top's reset register, one
+edge behind the pin, so the first accepted descriptor is sampled at the west
+pins at edge 259 or later, counted from the first edge at which the top
+samples ``core_rst_n`` high. Software must write the group table again after
+every core reset. The bin map is not cleared.
+
+Interval
+--------
+
+The interval timer counts ticks of 256 x (TICK_DIV + 1) core cycles and
+ends an interval every INTERVAL ticks while CTRL.timer_en is set. The
+interval-end pulse reaches every slice in the same cycle and enters the
+pipeline at n+4 as a marker. At the marker, every interval flag is cleared.
+When the marker reaches n+8, the live heavy list is copied to the shadow
+list, the live list restarts empty (or holds only the marked descriptor's
+candidate), and the link dump starts.
+
+The link dump sends the 64 link counts in 64 consecutive cycles, link 0
+first, on ``link_valid``, ``link_index`` and ``link_bytes``, in lockstep in
+all six slices. Each count is cleared as it is sent. An update of that link
+in the same cycle is the first of the new interval.
+
+The load unit adds the six counts of each link and updates the link's load
+as ``load += (sum - load) >> EWMA.shift`` (arithmetic on 36 bits, load kept
+as 32 bits saturating). A link is over when its load is above OVER, and
+under when it is below UNDER. The over mask is broadcast to the slices when
+the dump ends.
+
+Heavy list
+----------
+
+The live list holds up to K entries (bin, weight, member, link set), sorted
+by weight, heaviest first. At n+8 each valid descriptor whose final member is
+marked over is a candidate, with its bin's new count as weight. An entry of
+the same bin is removed, and the candidate is inserted above every entry of
+equal or smaller weight. When the list is full, the last entry drops. A
+descriptor whose member is not over changes nothing.
+
+At the marker the list is copied to the shadow list. The top reads the
+shadow list from the head with ``list_pop``; popping moves a read pointer
+and keeps the entries, so a move can still find a popped entry's weight.
+
+Move protocol
+-------------
+
+The move engine takes the heaviest of the six shadow heads and pops it. It
+skips the entry when its member's projected load is not above OVER, and
+otherwise picks the link of the entry's link set that is under and has the
+lowest projected load (the lowest index on a tie). With no such link the
+entry is skipped.
+
+Cycles are counted at the slice's boundary registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - A
+     - ARM (bin, old member, new member, tag) stands in the slice's input
+       register; the watch register loads at the end of A.
+   * - A+1 to E-1
+     - every descriptor whose n+4 falls here and whose bin is the watched
+       bin makes the slice busy. The first free maintenance slot reads the
+       bin's map lane and counter word; the stamp is judged idle or not as
+       in Counts and stamps, and the lane must hold the old member. Each
+       slice also finds the bin in its shadow list (popped entries
+       included) and takes that entry's weight, or 0.
+   * - E = A + 16
+     - the report (idle, weight) stands in the slice's output register
+   * - E+1, E+2
+     - the top's input register, then its decision register: commit when
+       all six slices report idle, else abort
+   * - F = E + 3
+     - the decision stands in the slice's input register
+   * - from E
+     - a descriptor whose n+4 is at or after E and whose bin is watched is
+       held: at n+8 (never before E+4, so after F) it takes the new member on
+       commit and the map member on abort.
+   * - after F
+     - on commit, the next free maintenance slot writes the new member into
+       the map lane. Held descriptors keep being held until that write
+       is made; lookups after it read the new member.
+
+The next ARM is at least 32 cycles after the previous one, by which time
+every held descriptor has passed n+8. On commit the projected load of the
+old member falls, and that of the new member rises, by the sum of the six
+reported weights. The projected loads are the loads of the last dump,
+updated by each commit of the interval.
+
+A second entry of a bin already moved fails the old-member check and
+aborts. A pulse of the interval end while the shadow lists are still
+draining discards what is left of them.
+
+Memory BIST
+-----------
+
+With ``mbist_en`` high, a write of 1 to MBIST_CTRL.start runs March C- on
+all 66 macros in parallel over addresses 0 to 255. Macros of 128 words
+ignore addresses from 128 on. Each macro has its own comparator and a
+sticky fail flag; the flags are cleared at the start. ``mbist_done`` rises
+when the run ends and stays high until the next start or a core reset.
+``mbist_fail`` is the OR of the 66 flags. Macro m of slice s has fail index
+11s + m, where m is 0 for the group table, 1 and 2 for the bin map macros and
+3 to 10 for the counter macros. BIST overwrites every macro, so the group
+table must be written again after it.
+
+With ``mbist_en`` low, a write of MBIST_CTRL.start is ignored.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and deasserted
+synchronously to their own clocks.
+
+During a core reset alone, descriptors are dropped, no result is given,
+every register of the core domain returns to its reset value, and every
+AHB-Lite transfer ends with ERROR. Initialization then runs as above.
+
+During a fabric reset alone, the core keeps forwarding descriptors and keeps
+its registers. The bridge returns to idle on both sides.
+
+A reset of either side, however short, sets a flag that holds until the other
+side has seen it through its synchronizer. The transfer in flight then ends
+with ERROR and is never replayed, and each side waits for the other's
+request or acknowledge to return to idle before it starts again. The first
+transfer after the flag clears is served normally.
+
+AHB-Lite
+--------
+
+The slave answers every transfer with at least one wait state. Only word
+transfers (HSIZE = 2) are accepted; any other size, an address outside the
+map below, and every transfer while the core is in reset or initializing,
+end with a two-cycle ERROR. Writes to read-only registers are ignored and
+answered OKAY.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0xEC3D0100
+     -
+   * - 0x0004
+     - CTRL
+     - RW
+     - 0
+     - [0] timer_en, [1] move_en
+   * - 0x0008
+     - STATUS
+     - RO
+     - 0
+     - [0] ready (core out of reset and initialized), [1] mbist_done,
+       [2] mbist_fail, [3] move_busy
+   * - 0x000C
+     - TICK_DIV
+     - RW
+     - 3
+     - [7:0] tick period is 256 x (TICK_DIV + 1) cycles
+   * - 0x0010
+     - INTERVAL
+     - RW
+     - 1000
+     - [15:0] ticks per interval; 0 acts as 1
+   * - 0x0014
+     - GAP
+     - RW
+     - 8
+     - [6:0] flowlet gap in ticks
+   * - 0x0018
+     - OVER
+     - RW
+     - 0xFFFFFFFF
+     - [31:0] over threshold
+   * - 0x001C
+     - UNDER
+     - RW
+     - 0
+     - [31:0] under threshold
+   * - 0x0020
+     - EWMA
+     - RW
+     - 2
+     - [2:0] shift
+   * - 0x0024
+     - TBL_SLICE
+     - RW
+     - 0
+     - [2:0] slice that answers table reads (0 to 5)
+   * - 0x0030
+     - MBIST_CTRL
+     - RW
+     - 0
+     - [0] start, reads 0
+   * - 0x0034 to 0x003C
+     - MBIST_FAIL0 to 2
+     - RO
+     - 0
+     - fail flags 31:0, 63:32 and 65:64
+   * - 0x0040
+     - MOVES
+     - RO
+     - 0
+     - committed moves, wrapping
+   * - 0x0044
+     - ABORTS
+     - RO
+     - 0
+     - aborted moves, wrapping
+   * - 0x0080 + 8s
+     - LINKSET_LO s
+     - RW
+     - 0
+     - links 31:0 of link set s (0 to 7)
+   * - 0x0084 + 8s
+     - LINKSET_HI s
+     - RW
+     - 0
+     - links 63:32 of link set s
+   * - 0x0100 + 4i
+     - LOAD i
+     - RO
+     - 0
+     - load of link i (0 to 63)
+   * - 0x1000 + 4g
+     - GROUP g
+     - RW
+     - 0
+     - group table entry g (0 to 255)
+   * - 0x2000 + 4b
+     - MAP b
+     - RW
+     - none
+     - [5:0] member of bin b (0 to 2,047)
+
+A GROUP write is checked first: an invalid entry ends with ERROR and is not
+written. A valid one is written into all six slices. A MAP write is written
+into all six bin maps. GROUP and MAP reads come from the slice that
+TBL_SLICE names. A table access holds HREADYOUT low until every slice has
+done it.
+
+Ports of ``ecmp_top``
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     -
+   * - ``fabric_clk``, ``fabric_rst_n``
+     - in
+     - 1
+     -
+   * - ``westN_valid``, ``westN_desc`` (N = 0 to 5)
+     - in
+     - 1, 160
+     - core
+   * - ``eastN_valid``, ``eastN_result``
+     - out
+     - 1, 56
+     - core
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - in
+     - 1, 16, 2, 1, 3, 32, 1
+     - fabric
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - out
+     - 1, 32, 1
+     - fabric
+   * - ``scan_en``, ``scan_mode``, ``mbist_en``
+     - in
+     - 1
+     - static in each mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 54
+     - chains 0 to 47 are the slices' (8 each), 48 to 52 the top's core
+       chains, 53 the top's fabric chain
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1
+     - core
+
+Ports of ``ecmp_slice``
+-----------------------
+
+Every functional port is registered inside the slice, and the top registers
+the other side. ``scan_*`` and ``bist_mode`` are not registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Use
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - clock; reset from the top's reset register
+   * - ``west_valid``, ``west_desc``
+     - in
+     - 1, 160
+     - descriptor
+   * - ``east_valid``, ``east_result``
+     - out
+     - 1, 56
+     - result
+   * - ``cfg_gap``
+     - in
+     - 7
+     - flowlet gap in ticks
+   * - ``tbl_valid``, ``tbl_op``, ``tbl_addr``, ``tbl_wdata``
+     - in
+     - 1, 2, 11, 32
+     - table request, one cycle; op 0 group read, 1 group write,
+       2 map read, 3 map write
+   * - ``tbl_done``, ``tbl_rdata``
+     - out
+     - 1, 32
+     - one cycle when the request has been made, with read data
+   * - ``ivl_end``, ``ivl_tick``
+     - in
+     - 1, 8
+     - interval-end pulse; current tick (0 to 254)
+   * - ``link_over``
+     - in
+     - 64
+     - over mask
+   * - ``link_valid``, ``link_index``, ``link_bytes``
+     - out
+     - 1, 6, 32
+     - link dump
+   * - ``list_pop``
+     - in
+     - 1
+     - advance the shadow read pointer
+   * - ``list_valid``, ``list_bin``, ``list_weight``, ``list_member``,
+       ``list_set``
+     - out
+     - 1, 11, 24, 6, 3
+     - shadow head
+   * - ``move_arm``, ``move_bin``, ``move_old``, ``move_new``, ``move_tag``
+     - in
+     - 1, 11, 6, 6, 2
+     - ARM
+   * - ``move_report``, ``move_idle``, ``move_weight``
+     - out
+     - 1, 1, 24
+     - report, in cycle E
+   * - ``move_decide``, ``move_commit``
+     - in
+     - 1, 1
+     - decision, in cycle F
+   * - ``bist_mode``
+     - in
+     - 1
+     - ``mbist_en``, buffered
+   * - ``bist_valid``, ``bist_write``, ``bist_addr``, ``bist_data``,
+       ``bist_clear``
+     - in
+     - 1, 1, 8, 1, 1
+     - BIST operation; data is the background bit repeated
+   * - ``bist_fail``
+     - out
+     - 11
+     - sticky fail flags
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 8, 8
+     - scan
