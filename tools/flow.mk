@@ -1,0 +1,46 @@
+THREADS ?= 4
+
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
+SIM = poppy sim
+EQUIV = eqcheck
+
+TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -n 1)
+
+RTL = $(sort $(wildcard rtl/*.sv))
+
+# synthesis
+SYNTH_INPUTS = $(RTL) $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl
+SYNTH_SETTINGS = $(TOOL_VERSIONS) threads=$(THREADS)
+
+build/ecmp_slice/synth/inputs.sha256: STAGE_INPUTS = $(SYNTH_INPUTS) constraints/ecmp_slice.sdc
+build/ecmp_slice/synth/inputs.sha256: STAGE_SETTINGS = $(SYNTH_SETTINGS)
+build/ecmp_slice/synth/ecmp_slice.v: build/ecmp_slice/synth/inputs.sha256
+	$(SYNTH) $(SYNTH_SCRIPT) ecmp_slice $(@D) $(THREADS) >$(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log
+	@cat $(@D)/reports/flavours.txt
+
+build/ecmp_top/synth/inputs.sha256: STAGE_INPUTS = $(SYNTH_INPUTS) constraints/ecmp_top.sdc
+build/ecmp_top/synth/inputs.sha256: STAGE_SETTINGS = $(SYNTH_SETTINGS)
+build/ecmp_top/synth/ecmp_top.v: build/ecmp_top/synth/inputs.sha256
+	$(SYNTH) $(SYNTH_SCRIPT) ecmp_top $(@D) $(THREADS) >$(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log
+	@cat $(@D)/reports/flavours.txt
+
+# equivalence of the synthesized netlists
+# the checker refuses paths through the build link, so it runs in the real
+# folder of each level
+EQUIV_SETTINGS = $(shell eqcheck --version 2>/dev/null | head -n 1) threads=$(THREADS)
+
+build/ecmp_slice/synth/equiv.yaml build/ecmp_slice/synth/reference/ecmp_slice.v: build/ecmp_slice/synth/ecmp_slice.v ;
+build/ecmp_slice/equiv/inputs.sha256: STAGE_INPUTS = $(addprefix build/ecmp_slice/synth/,ecmp_slice.v reference/ecmp_slice.v equiv.yaml)
+build/ecmp_slice/equiv/inputs.sha256: STAGE_SETTINGS = $(EQUIV_SETTINGS)
+
+build/ecmp_top/synth/equiv.yaml build/ecmp_top/synth/reference/ecmp_top.v: build/ecmp_top/synth/ecmp_top.v ;
+build/ecmp_top/equiv/inputs.sha256: STAGE_INPUTS = $(addprefix build/ecmp_top/synth/,ecmp_top.v reference/ecmp_top.v equiv.yaml)
+build/ecmp_top/equiv/inputs.sha256: STAGE_SETTINGS = $(EQUIV_SETTINGS)
+
+build/%/equiv/report.json: build/%/equiv/inputs.sha256
+	cd $(realpath build)/$* && $(EQUIV) --config synth/equiv.yaml >equiv/equiv.log 2>&1 || { tail -n 5 equiv/equiv.log; exit 1; }
+	@grep -h 'Verdict' $(realpath build)/$*/equiv/equiv.log
