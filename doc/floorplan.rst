@@ -1,0 +1,348 @@
+Floorplan
+=========
+
+The slice is a hard block about three times as wide as it is tall, with
+its eleven macros in one row along the north edge and its logic in the
+order of the pipeline from west to east. The top stacks six slices north
+to south with the shared logic in a band between ``u_slice2`` and
+``u_slice3``. Both levels are built by the scripts in ``flow/``, which find
+macros by master name and pins by name pattern, so the sizes below follow
+from each synthesis. The figures quoted are those of the current netlists.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The core area is the footprint of the macro row plus the cell area divided
+by the starting utilization of 62%. Flops are counted at the size of their
+scan twins (``SDFHx1`` is 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``),
+because they are swapped in after the floorplan. The core height is the
+square root of a third of the core area, rounded up to a multiple of
+2.16 um, which is the least common multiple of the 0.27 um rows and the
+0.048 um M4 tracks. Macros flush against the core top then have their pins
+on tracks. The die adds one row at the north and south edges and four sites
+at the west and east edges, so that rails and straps stay inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cell area with scan flops
+     - 7,294 um2
+   * - Die
+     - 217.7 x 73.7 um (2.95 to 1)
+   * - Row area outside macros and keep-outs
+     - 11,739 um2
+   * - Starting utilization
+     - 62.1%
+
+Macro row
+~~~~~~~~~
+
+The macros keep the orientation of their views or are mirrored (R0, MY),
+and are never rotated by 90 degrees, because the kit's FinFET devices must
+keep one direction. Their pins are all on the west edge of the view on M4,
+so a macro in R0 faces west and one in MY faces east. The row stands along
+the north edge, which leaves the south edge to the pins and the M2 and M4
+tracks below the row to the west to east data flow. Over the row only M5 is
+open to signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position, west to east
+     - Macro
+     - Orientation
+     - Pins face
+   * - 1
+     - group table (``fakeram7_256x32``)
+     - R0
+     - port registers at the west end
+   * - 2, 3
+     - bin map 0 and 1
+     - MY, R0
+     - channel 1
+   * - 4 to 11
+     - bin counters 0 to 7, in pairs
+     - MY, R0
+     - channels 2 to 5
+
+Each pair of register files faces a channel of 10.8 um. A register file has
+144 inputs, and each input needs room for its collar multiplexer and about
+five hold buffers, with the BIST comparator beside them. This is about
+65 um2 a macro. Two macros at 62% over the 33.6 um edge need 6.2 um, and
+the keep-outs add 2 um on each side.
+
+No row lies within 2 um of a macro's west or east edge, which keeps its pin
+edge free for access, and none within 1.08 um below it. Backs of
+neighbouring macros abut. The group table stands at least 14 um from the
+west edge, so that the rows in front of its pins are long enough to carry
+taps.
+
+A cell in a channel reaches the rest of the slice only below the row,
+because M2 and M4 do not cross the macros. Global placement therefore
+fills the band of the row to at most 45%, which leaves the channels to the
+collars. Without this limit, global routing of the placed slice overflowed
+on 2,225 gcell edges, and with it on 1,075, all by one or two tracks and
+mostly below the counter macros.
+
+Regions
+~~~~~~~
+
+Registers, clock gates and macros are assigned to a region by their
+instance names, and every gate to the region of the first register or
+macro in its fan-out. The stage registers of ``ecmp_slice`` carry their
+pipeline cycle in their names: cycles n to n+3 go west, n+4 to n+7 to the
+centre, and n+8 and n+9 east. Each region is given the row area that its
+cells need at 62%, so the lists take the east side of the slice at full
+height and under the east end of the macro row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Cell area
+     - Extent
+   * - west
+     - port registers, CRC-32, bin calculation, group table collar
+     - 399 um2
+     - 0 to 9.7 um
+   * - centre
+     - bin map and counter collars, counter update, interval flags, move
+       watch
+     - 1,817 um2
+     - 9.7 to 84.1 um
+   * - east
+     - heavy and shadow lists, link counters, result register
+     - 4,335 um2
+     - 84.1 to 217.7 um
+
+A further 743 um2 of cells that feed only ports or shared logic is shared
+out between the regions in proportion.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``west_valid``, ``west_desc``
+     - west
+     - M4
+     - spread over the edge, bit 0 at the south
+   * - ``east_valid``, ``east_result``
+     - east
+     - M4
+     - spread over the edge
+   * - ``core_clk``
+     - south
+     - M5
+     - middle of the edge
+   * - ``tbl_*``
+     - south
+     - M5
+     - below the west region
+   * - ``bist_*`` except ``bist_mode``
+     - south
+     - M5
+     - below the middle of the macro row
+   * - ``move_*``, ``cfg_*``, ``ivl_*``
+     - south
+     - M5
+     - below the centre region
+   * - ``core_rst_n``, ``scan_en``, ``scan_mode``, ``bist_mode``
+     - south
+     - M5
+     - beside ``core_clk``
+   * - ``link_*``, ``list_*``
+     - south
+     - M5
+     - below the east region
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - south
+     - M5
+     - middle of chain i's stripe
+
+Pins on the south edge stand at least 0.192 um apart. The south edge faces
+the band at the top.
+
+Power grid
+~~~~~~~~~~
+
+The rails are on M1 and M2. Pairs of M5 straps 0.12 um wide, 0.072 um
+apart, repeat every 5.4 um over the whole block and are its supply pins.
+The macros' M4 supply stripes run west to east across their full width, so
+every M5 strap over a macro crosses all of them, and the macro grid only
+adds the M4 to M5 vias. The flow stops if a macro gets no via of either
+supply.
+
+Placement
+~~~~~~~~~
+
+Every port gets a ``BUFx4`` at placement, so that the slice's timing views
+hold for the load of the top's wires. Setup is repaired with ideal clocks,
+and hold is left to the clock tree.
+
+Scan
+~~~~
+
+Flops are swapped for their scan twins after the floorplan and stitched
+after global placement. The flops are sorted west to east and cut into 8
+stripes of equal count, one for each chain. A chain climbs the west half of
+its stripe from the south edge and returns down the east half, so both of
+its ends lie near its pins. ``SDFHx1`` has only the inverted output, so
+every chain inverts at each flop.
+
+Top
+---
+
+Stack
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the north
+     - Orientation
+     - Band-facing edge
+   * - ``u_slice0`` to ``u_slice2``
+     - R0
+     - south
+   * - band
+     - 
+     - 
+   * - ``u_slice3`` to ``u_slice5``
+     - MX
+     - north
+
+The band holds all synthesized top cells, which are kept in it by a
+placement region. Its height is the top's cell area with scan flops,
+divided by 60% and by the slice width, in whole rows (36.7 um now). The
+channels between slices are 11.88 um and those at the west and east edges
+11.66 um, both under the limit of 12 um. The edge channels are a multiple
+of 0.432 um, so that slice pins stay on the top's M5 and M7 tracks. At
+5.94 um the channels left too little room for the repeaters of the nets
+that cross the slices on M6 and M7, and a placement with them missed setup
+by 189 ps.
+The die is 241.0 x 526.5 um.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``westN_valid``, ``westN_desc``
+     - west
+     - M4
+     - level with the slice pin that each feeds
+   * - ``eastN_valid``, ``eastN_result``
+     - east
+     - M4
+     - level with the slice pin that drives it
+   * - ``core_clk``, ``core_rst_n``
+     - west
+     - M4
+     - middle of the band
+   * - ``scan_*``, ``mbist_*``
+     - east
+     - M4
+     - spread over the band
+   * - ``fabric_clk``, ``fabric_rst_n``, ``ahb_*``
+     - south
+     - M7
+     - middle of the edge
+
+Power grid
+~~~~~~~~~~
+
+The band and the channels have M1 and M2 rails and M5 straps every
+10.8 um. The mesh is on M8 and M9, with straps 1.6 um wide and 1.0 um
+apart, and is the top's supply pins. Via stacks join every M8 strap to the
+slice M5 straps that it crosses and to the top's M5 straps. Vias from M5
+to M8 and from M8 to M9 use a cut pitch of 0.114 um, which the kit's
+spacing rules need.
+
+The mesh pitch was chosen by a drop analysis of the grid alone (``make
+ir-top``), before placement, with each slice drawing 5 W/mm2 over its
+outline at 0.63 V and bumps 16 um wide every 50 um for each supply. The
+band's cells are not placed yet and draw nothing in this run. The top's
+share of the drop is 2.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mesh pitch
+     - VDD drop
+     - VSS drop
+   * - 20 um
+     - 5.63%
+     - 4.87%
+   * - 12 um
+     - 1.83%
+     - 2.30%
+   * - 10 um (used)
+     - 1.37%
+     - 1.01%
+   * - 8 um
+     - 0.88%
+     - 0.76%
+
+Scan
+~~~~
+
+The top's flops form five chains on ``core_clk`` (``scan_in[52:48]``) and
+one on ``fabric_clk`` (``scan_in[53]``), each by location across the band
+as in the slice. No chain ends on the first stage of a synchronizer. The
+slices' chains 0 to 47 pass through the top only as nets between pins.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` reads the placed DEF of both levels and the flow's
+settings, prints one line for each item, and fails on any miss or on a
+file or figure that it cannot read. It holds the design to these rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rule
+   * - slice
+     - utilization after the scan swap 62% within one point, and at most
+       70% after placement
+   * - slice
+     - outline between 2.7 and 3.3 to 1, west to east
+   * - slice
+     - 11 macros in R0, R180, MX or MY, not overlapping, with no row within
+       2 um of the pin edge and the pin edge facing the core
+   * - slice
+     - west pins on M4 at the west edge, east pins on M4 at the east edge,
+       all others on M5 at the south edge, ``core_clk`` within 1 um of its
+       middle
+   * - both
+     - signal layers end at the top layer of the limits (M5, M7), and no
+       pin or wire lies above it
+   * - both
+     - every scan flop in exactly one chain from ``scan_in[i]`` to
+       ``scan_out[i]``, all flops of a chain on its clock, and chain
+       lengths on one clock within 10% of each other
+   * - top
+     - six slices north to south in R0, R0, R0, MX, MX, MX, channels
+       between slices and at the west and east edges at most 12 um, and a
+       band between ``u_slice2`` and ``u_slice3``
+   * - top
+     - pins on their edges and layers as listed above, and every chained
+       top flop inside the band

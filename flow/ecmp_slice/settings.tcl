@@ -1,0 +1,49 @@
+set macro_masters {fakeram7_256x32 fakeregfile_128x64}
+set blocks {}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL* ICGx*DC*}
+
+# floorplan
+set utilization 0.62
+set aspect 3.0
+set site asap7sc7p5t
+set min_layer M2
+set max_layer M5
+set pin_keepout 2.0
+set macro_halo_y 1.08
+set channel 10.8
+set channel_density 45
+set tap_distance 20
+set group_table {u_group_collar.*}
+set bin_map {g_map*}
+set bin_counters {g_counter*}
+
+# Regions are named by the registers and macros that they hold. Stage
+# registers of ecmp_slice itself carry their pipeline cycle in their name.
+set regions {
+    west   {^(u_crc32|u_bin_calc|u_group_collar)\.|^(west|tbl)_|^[a-z_]+[0-3](\[|\$)}
+    centre {^(g_map|g_counter|u_interval_flags|u_move_watch|u_counter_update)|^(move|cfg|ivl|bist)_|^(read_word|scan_word|init_count)|^[a-z_]+[4-7](\[|\$)}
+    east   {^(u_heavy_list|u_link_counters)\.|^(east|link|list)_|^[a-z_]+[89](\[|\$)}
+}
+
+# South pins sit above the logic they serve, in this order from west to east.
+set south_pins {
+    west   {tbl_*}
+    macros {bist_valid bist_write bist_addr* bist_data bist_clear bist_fail*}
+    centre {move_* cfg_* ivl_*}
+    middle {core_clk core_rst_n scan_en scan_mode bist_mode}
+    east   {link_over* list_* link_valid link_index* link_bytes*}
+}
+set south_pin_pitch 0.192
+
+# power grid
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+
+# scan
+set scan_groups {core_clk {8 0}}
+
+# placement
+set port_buffer BUFx4_ASAP7_75t_R
+set place_density 0.68

@@ -1,0 +1,143 @@
+source [file dirname [info script]]/../common/setup.tcl
+read_netlist
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.27
+set site_width 0.054
+
+# slices and top logic
+# Flops are counted at the size of their scan twins.
+set slices {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "ecmp_slice"} {
+        lappend slices [$inst getName] $inst
+        continue
+    }
+    if {[regexp {^DFFHQN(x[0-9]+)(_ASAP7_75t_.*)$} [$master getName] -> drive suffix]} {
+        set master [$db findMaster SDFH$drive$suffix]
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+if {[dict size $slices] != 6} {
+    error "expected six instances of ecmp_slice"
+}
+set slice_master [$db findMaster ecmp_slice]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+
+# die
+# The band between u_slice2 and u_slice3 holds the top logic at the
+# starting utilization over the width of the slices. Channels are whole
+# rows, and the slices' x keeps their vertical pins on the top's M5 and M7
+# tracks.
+set channel [expr {floor($slice_channel / $row_height) * $row_height}]
+set margin [expr {floor($edge_channel / 0.432) * 0.432}]
+set width [expr {$slice_width + 2 * $margin}]
+set band [expr {ceil($cell_area / $utilization / $slice_width / $row_height) * $row_height}]
+set height [expr {6 * $slice_height + 4 * $channel + $band}]
+initialize_floorplan -site $site -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+
+# slices north to south
+# u_slice3 to u_slice5 are mirrored about the x axis, so every slice's
+# band-facing edge, where its pins are, faces the band.
+set y $height
+foreach {name orient} $slice_orient {
+    set y [expr {$y - $slice_height}]
+    place_macro -macro_name $name -location "$margin $y" -orientation $orient -exact
+    [dict get $slices $name] setPlacementStatus FIRM
+    if {$name eq "u_slice2"} {
+        set band_top $y
+        set y [expr {$y - $band}]
+        set band_bottom $y
+    } else {
+        set y [expr {$y - $channel}]
+    }
+}
+puts [format "floorplan: die %.3f x %.3f um, band %.3f to %.3f um, channels %.3f and %.3f um" \
+    $width $height $band_bottom $band_top $channel $margin]
+
+# The synthesized logic is held to the band. The channels take only the
+# port buffers and repeaters that the flow adds.
+set region [odb::dbRegion_create $block band]
+odb::dbBox_create $region 0 [expr {round($band_bottom * $dbu)}] [expr {round($width * $dbu)}] [expr {round($band_top * $dbu)}]
+set group [odb::dbGroup_create $region band]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        $group addInst $inst
+    }
+}
+
+tapcell -distance $tap_distance \
+    -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $slice_halo -halo_width_y $slice_halo
+
+# pins
+proc on_track {value offset pitch} {
+    return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
+}
+
+proc port_bits {patterns} {
+    set bits {}
+    foreach pattern $patterns {
+        foreach bterm [$::block getBTerms] {
+            set name [$bterm getName]
+            if {[string match $pattern $name] && $name ni $bits} {
+                lappend bits $name
+            }
+        }
+    }
+    return [lsort -dictionary $bits]
+}
+
+proc place_edge_pin {name side along} {
+    switch $side {
+        west  { place_pin -pin_name $name -layer M4 -location "0.042 [on_track $along 0.012 0.048]" -pin_size {0.084 0.024} -force_to_die_boundary }
+        east  { place_pin -pin_name $name -layer M4 -location "[expr {$::width - 0.042}] [on_track $along 0.012 0.048]" -pin_size {0.084 0.024} -force_to_die_boundary }
+        south { place_pin -pin_name $name -layer M7 -location "[on_track $along 0.016 0.064] 0.064" -pin_size {0.032 0.128} -force_to_die_boundary }
+    }
+}
+
+proc spread_pins {names side from to} {
+    set step [expr {($to - $from) / [llength $names]}]
+    set index 0
+    foreach name $names {
+        place_edge_pin $name $side [expr {$from + ($index + 0.5) * $step}]
+        incr index
+    }
+}
+
+# Descriptor and result pins face the slice pins that they feed, so each
+# net crosses its edge channel straight.
+foreach name [port_bits {west* east*}] {
+    set side [expr {[string match west* $name] ? "west" : "east"}]
+    set along ""
+    foreach pin [[[$block findBTerm $name] getNet] getITerms] {
+        if {[[$pin getInst] getMaster] eq $slice_master} {
+            set box [$pin getBBox]
+            set along [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+    }
+    if {$along eq ""} {
+        error "$name does not reach a slice"
+    }
+    place_edge_pin $name $side $along
+}
+
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+spread_pins [port_bits $band_pins] west [expr {$band_middle - 1.0}] [expr {$band_middle + 1.0}]
+spread_pins [port_bits $test_pins] east [expr {$band_bottom + 1.0}] [expr {$band_top - 1.0}]
+set names [port_bits $south_pins]
+set span [expr {[llength $names] * 0.256}]
+spread_pins $names south [expr {($width - $span) / 2}] [expr {($width + $span) / 2}]
+
+save_stage floorplan
+set regions_file [open [stage_dir floorplan]/regions.tcl w]
+puts $regions_file [list set region_boxes [list band 0 $band_bottom $width $band_top]]
+puts $regions_file [list set density_limits {}]
+close $regions_file

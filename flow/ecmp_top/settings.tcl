@@ -1,0 +1,52 @@
+set macro_masters {}
+set blocks {ecmp_slice}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL* ICGx*DC*}
+
+# floorplan
+set utilization 0.60
+set site asap7sc7p5t
+set min_layer M2
+set max_layer M7
+# Nets between the band and the slices cross the slices on M6 and M7, so
+# wires are estimated with those layers.
+set signal_layers {M6 M7}
+# Channels take the limit of 12 um, because the repeaters of every net
+# that crosses a slice can only stand there.
+set slice_channel 12.0
+set edge_channel 12.0
+set slice_halo 0.27
+set slice_orient {u_slice0 R0 u_slice1 R0 u_slice2 R0 u_slice3 MX u_slice4 MX u_slice5 MX}
+set tap_distance 20
+set band_pins {core_clk core_rst_n}
+set test_pins {scan_en scan_mode mbist_en mbist_done mbist_fail scan_in* scan_out*}
+set south_pins {fabric_clk fabric_rst_n ahb_*}
+
+# power grid
+# M8 and M9 carry the mesh. The extraction rules' resistance is given to
+# them because the platform leaves it out, which stops the drop analysis.
+set layer_rc {M8 8.4e-3 0.14 M9 8.9e-3 0.14}
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 10.8
+set mesh_width 1.6
+set mesh_spacing 1.0
+set mesh_pitch 10.0
+
+# grid-only drop
+# The mesh pitch above is the widest that keeps this run's drop well under
+# the top's 2.5%. Bumps are taken 16 um wide at 50 um for each rail.
+set power_density 5.0
+set supply_voltage 0.63
+set bump_pitch 50
+set bump_size 16
+
+# scan
+# Chains stay within one clock domain, and none ends on the first stage of
+# a synchronizer, which the crossing check would take as a path into it.
+set scan_groups {core_clk {5 48} fabric_clk {1 53}}
+set chain_end_excludes {*u_sync*.meta*}
+
+# placement
+set port_buffer BUFx4_ASAP7_75t_R
+set place_density 0.65

@@ -1,0 +1,72 @@
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+PNR_HOOKS ?= tools/layout_hooks.tcl
+export PNR_HOOKS
+LAYOUT_COMMON = flow/common/setup.tcl $(PNR_HOOKS)
+
+# stage order
+after_pdn = floorplan
+after_scan = pdn
+after_global = scan
+after_stitch = global
+after_place = stitch
+
+layout_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
+layout_source = $(if $(after_$(2)),build/$(1)/$(after_$(2))/$(1).odb,build/$(1)/synth/$(1).v)
+
+# Each stage reads the database of the one before and writes its own, with
+# a DEF beside it, so a stage can be run again on its own.
+define layout_stage
+build/$(1)/$(2)/inputs.sha256: STAGE_INPUTS = $(call layout_source,$(1),$(2)) $(call layout_script,$(1),$(2)) \
+    flow/$(1)/settings.tcl $(LAYOUT_COMMON) constraints/$(1).sdc $(3)
+build/$(1)/$(2)/inputs.sha256: STAGE_SETTINGS = threads=$(THREADS)
+build/$(1)/$(2)/$(1).odb: build/$(1)/$(2)/inputs.sha256
+	LEVEL=$(1) $(PNR) $(call layout_script,$(1),$(2)) >$$(@D)/$(2).log 2>&1 || { tail -n 20 $$(@D)/$(2).log; exit 1; }
+	@grep -h '^floorplan:\|^scan:\|^wns\|^tns\|^hold\|^cells\|^region' $$(@D)/$(2).log || true
+build/$(1)/$(2)/$(1).def: build/$(1)/$(2)/$(1).odb
+	@test -f $$@
+endef
+
+# slice abstract
+# Each corner's timing view is written in a session of its own.
+SLICE_VIEWS = build/ecmp_slice/abstract/ecmp_slice.lef \
+    $(foreach corner,slow typical fast,build/ecmp_slice/abstract/ecmp_slice_$(corner).lib)
+SLICE_ABSTRACT_SOURCE = place
+
+build/ecmp_slice/abstract/inputs.sha256: STAGE_INPUTS = build/ecmp_slice/$(SLICE_ABSTRACT_SOURCE)/ecmp_slice.odb \
+    flow/ecmp_slice/abstract.tcl flow/ecmp_slice/settings.tcl $(LAYOUT_COMMON) constraints/ecmp_slice.sdc
+build/ecmp_slice/abstract/inputs.sha256: STAGE_SETTINGS = threads=$(THREADS) source=$(SLICE_ABSTRACT_SOURCE)
+build/ecmp_slice/abstract/ecmp_slice.lef build/ecmp_slice/abstract/ecmp_slice_slow.lib &: build/ecmp_slice/abstract/inputs.sha256
+	LEVEL=ecmp_slice CORNER=slow ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(PNR) flow/ecmp_slice/abstract.tcl >$(@D)/slow.log 2>&1 || { tail -n 20 $(@D)/slow.log; exit 1; }
+build/ecmp_slice/abstract/ecmp_slice_typical.lib: build/ecmp_slice/abstract/inputs.sha256
+	LEVEL=ecmp_slice CORNER=typical ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(PNR) flow/ecmp_slice/abstract.tcl >$(@D)/typical.log 2>&1 || { tail -n 20 $(@D)/typical.log; exit 1; }
+build/ecmp_slice/abstract/ecmp_slice_fast.lib: build/ecmp_slice/abstract/inputs.sha256
+	LEVEL=ecmp_slice CORNER=fast ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(PNR) flow/ecmp_slice/abstract.tcl >$(@D)/fast.log 2>&1 || { tail -n 20 $(@D)/fast.log; exit 1; }
+
+$(foreach stage,floorplan pdn scan global stitch place,$(eval $(call layout_stage,ecmp_slice,$(stage))))
+$(eval $(call layout_stage,ecmp_top,floorplan,$(SLICE_VIEWS)))
+$(foreach stage,pdn scan global stitch place,$(eval $(call layout_stage,ecmp_top,$(stage),$(SLICE_VIEWS))))
+
+# pictures
+build/%.png: build/%.def flow/common/picture.tcl
+	LEVEL=$(word 1,$(subst /, ,$*)) STAGE=$(word 2,$(subst /, ,$*)) $(VIEWER) flow/common/picture.tcl >$(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
+
+.PHONY: floorplan-slice place-slice abstract-slice floorplan-top place-top pictures check-floorplan
+floorplan-slice: build/ecmp_slice/floorplan/ecmp_slice.def
+place-slice: build/ecmp_slice/place/ecmp_slice.def
+abstract-slice: $(SLICE_VIEWS)
+floorplan-top: build/ecmp_top/floorplan/ecmp_top.def
+place-top: build/ecmp_top/place/ecmp_top.def
+pictures: build/ecmp_slice/place/ecmp_slice.png build/ecmp_top/place/ecmp_top.png
+
+# floorplan and scan targets
+check-floorplan: build/ecmp_slice/place/ecmp_slice.def build/ecmp_top/place/ecmp_top.def
+	$(VIEWER) flow/check_floorplan.tcl
+
+# drop of the top grid alone, with the slices at their planned power
+build/ecmp_top/pdn/ir.log: build/ecmp_top/pdn/ecmp_top.odb flow/ecmp_top/ir.tcl flow/ecmp_top/settings.tcl
+	LEVEL=ecmp_top $(PNR) flow/ecmp_top/ir.tcl >$@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@grep -h '^Net \|Percentage drop' $@
+
+.PHONY: ir-top
+ir-top: build/ecmp_top/pdn/ir.log
