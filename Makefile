@@ -8,6 +8,7 @@ all: synth-slice synth-top
 
 include tools/flow.mk
 -include flow/layout.mk
+include model/model.mk
 
 synth-slice: build/ecmp_slice/synth/ecmp_slice.v
 synth-top: build/ecmp_top/synth/ecmp_top.v
@@ -31,3 +32,8 @@ equiv-top: build/ecmp_top/equiv/report.json
 	@scripts/stage_hash.sh $@ $(STAGE_INPUTS)
 
 FORCE:
+
+# continuous integration
+.PHONY: ci
+ci:
+	scripts/ci.sh
