@@ -1,10 +1,12 @@
 Interface
 =========
 
-This document gives what is seen at the ports and registers of ``ecmp_top``
-and of its hardened partition ``ecmp_slice``. Cycle counts are core cycles
-(727 ps) unless a fabric cycle is named. An edge is a rising edge of the
-clock named.
+``ecmp_top`` holds six instances of the hardened partition ``ecmp_slice``
+and the logic that they share. Both levels are specified here at their
+ports and registers. Cycle counts are core cycles (727 ps) unless a fabric
+cycle is named. An edge is a rising edge of the clock named, and cycle c is
+the cycle that follows edge c, so a register loaded at edge c holds its new
+value in cycle c.
 
 Descriptor and result
 ---------------------
@@ -52,7 +54,7 @@ pressure.
      - from the descriptor
    * - 52
      - invalid
-     - the group entry was invalid; nothing was counted
+     - the group entry was invalid and nothing was counted
    * - 53
      - moved
      - the member came from a committed move override (late binding)
@@ -72,10 +74,11 @@ Lookup
 ------
 
 The hash is CRC-32 with the IEEE 802.3 polynomial in its reflected form
-(0xEDB88320), initial value 0xFFFFFFFF and final inversion, over 14 bytes:
-bytes 0 to 12 are the key, least significant byte first (byte 0 is
+(0xEDB88320), initial value 0xFFFFFFFF and final inversion, over 14 bytes.
+Bytes 0 to 12 are the key, least significant byte first (byte 0 is
 ``key[7:0]``), and byte 13 is the group. For a key of zero and group 0 the
-hash is 0xD1BB79C7, and for key bytes 1 to 13 (byte 0 is 1) and group 7 it is 0xDFD8A5DA.
+hash is 0xD1BB79C7, and for key bytes 1 to 13 (byte 0 is 1) and group 7 it
+is 0xDFD8A5DA.
 
 .. list-table:: Group table entry (32 bits, 256 entries)
    :header-rows: 1
@@ -100,8 +103,8 @@ is the result's member, unless a move overrides it (see Move protocol).
 
 A descriptor whose group entry is invalid gets member 0 and the invalid
 bit, and changes no count, stamp, interval flag, link count or heavy list.
-Groups whose bin ranges overlap must share a link set; the hardware does not
-check this.
+Groups whose bin ranges overlap must share a link set, which the hardware
+does not check.
 
 Counts and stamps
 -----------------
@@ -116,12 +119,226 @@ descriptor adds its length under its final member.
 Ticks are counted modulo 255 (0 to 254). The stamp value 255 means long
 idle. A bin is idle for a move when its stamp is 255 or when
 ``(tick - stamp) mod 255`` is greater than the programmed gap (0 to 127).
-In maintenance slots that nothing else uses, each slice scans its 1,024
-counter words in turn and writes 255 into every stamp whose age is 128 ticks
-or more. A full scan takes at most 1,024 free slots, which is at most
-16,384 cycles when every other slot is taken, and the tick is at least 256
-cycles long, so an age never passes 192 before it is marked and a stamp
-never wraps. The count is kept as it is.
+The tick that a descriptor stamps at n+6 is ``ivl_tick`` registered twice,
+and the idle test and the stamp scan use the same tick.
+
+Maintenance slots that nothing else uses run a stamp scan over the 1,024
+counter words in turn, starting from word 0 after reset. Each such slot
+reads one whole word and writes it back through the same forwarding path as
+a descriptor, even when nothing changes, with 255 in each stamp whose age
+is 128 ticks or more. The counts are kept as they are. A full scan takes at
+most 1,024 free slots, which is at most 16,384 cycles when every other slot
+is taken, and the tick is at least 256 cycles long, so an age never passes
+192 before it is marked and a stamp never wraps.
+
+Slice pipeline
+--------------
+
+Cycle n is the cycle in which a descriptor sits in the west port register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - n
+     - group table read, first half of CRC-32
+   * - n+1
+     - group entry returns, CRC-32 completes
+   * - n+2
+     - carry-save reduction of hash x count with base as one more row
+   * - n+3
+     - final adder gives the bin, entry validity
+   * - n+4
+     - bin map and counter word read, interval flag read and set, move
+       watch compare, forwarding compare, interval marker enters
+   * - n+5
+     - map word and counter word registered
+   * - n+6
+     - member lane and counter half selected, forwarding, length added,
+       stamp set
+   * - n+7
+     - sum written to the counter macro
+   * - n+8
+     - late binding of the member, link count, heavy-list insert
+   * - n+9
+     - east result register
+
+A maintenance slot is a cycle after initialization in which the west port
+register holds no descriptor. The parser leaves at least one in every eight
+cycles. A maintenance operation rides the pipeline in that position, so it
+keeps its order with the descriptors around it.
+
+Table access
+------------
+
+The top sends one table request at a time on ``tbl_valid``. The slice makes
+it in its first maintenance slot after the cycle in which the request
+stands in its input register, and answers with ``tbl_done`` for one cycle.
+No maintenance slot occurs during initialization, so a request made then
+waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Made
+     - ``tbl_done`` in the output register
+   * - group write
+     - at the end of the slot's cycle n
+     - cycle n+1
+   * - group read
+     - read at n
+     - cycle n+2, entry in ``tbl_rdata``
+   * - map write
+     - at the end of the slot's cycle n+4
+     - cycle n+5
+   * - map read
+     - read at n+4
+     - cycle n+6, member in ``tbl_rdata[5:0]``, other bits 0
+
+Interval
+--------
+
+The interval timer counts ticks of 256 x (TICK_DIV + 1) core cycles from
+reset, whether or not CTRL.timer_en is set, so ``ivl_tick`` always runs.
+While CTRL.timer_en is set, an interval ends on the tick that completes
+INTERVAL ticks. Clearing timer_en restarts the count of ticks, and a lower
+TICK_DIV or INTERVAL written during a count takes effect at once.
+
+The interval-end pulse reaches every slice in the same cycle. Let p be the
+cycle in which it stands in the slice's input register. The descriptor or
+empty position at n+4 in cycle p is marked, and it is the first of the new
+interval for its bin count and its heavy-list insert. Descriptors ahead of
+it count in the old interval.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - p
+     - the interval flags are cleared, and the marked position is at n+4
+   * - p+4
+     - the marked position is at n+8
+   * - end of p+5
+     - the live list is copied to the shadow list, the shadow read pointer
+       returns to the head, and the live list restarts holding only the
+       marked descriptor's candidate, if it has one
+   * - p+6+i
+     - dump slot of link i (0 to 63), in which its count is read and
+       cleared
+   * - p+7
+     - the first head of the new shadow list stands in the output register
+   * - p+8+i
+     - link i stands in the output register (``link_valid``,
+       ``link_index`` = i, ``link_bytes``)
+   * - p+82
+     - at the top, the new over mask stands in the slices' input registers
+
+The 64 link counts are sent in 64 consecutive cycles, link 0 first, in
+lockstep in all six slices. An update of a link in its dump slot is the
+first of the new interval for that link. Link i therefore changes interval
+i cycles after link 0, and an update of link i in those cycles still counts
+in the old interval. This moves at most 63 descriptors an interval between
+intervals, which the load average tolerates, and it saves a second bank of
+64 counters.
+
+The load unit adds the six counts of each link and updates the link's load
+as ``load += (sum - load) >> EWMA.shift`` (arithmetic on 36 bits, load kept
+as 32 bits saturating). A link is over when its load is above OVER, and
+under when it is below UNDER. Loads start from 0 after a core reset.
+
+Heavy list
+----------
+
+The live list holds up to K entries (bin, weight, member, link set), sorted
+by weight, heaviest first. At n+8 each valid descriptor whose final member is
+marked over is a candidate, with its bin's new count as weight. An entry of
+the same bin is removed, and the candidate is inserted above every entry of
+equal or smaller weight. When the list is full, the last entry drops. A
+descriptor whose member is not over changes nothing.
+
+The top reads the shadow list from the head with ``list_pop``. Popping
+moves a read pointer and keeps the entries, so a move can still find a
+popped entry's weight. A pop that stands in the slice's input register in
+cycle c shows the next head in the output register from cycle c+2, and a
+pop while ``list_valid`` is low does nothing. While ``list_valid`` is low,
+``list_bin``, ``list_weight``, ``list_member`` and ``list_set`` are 0.
+
+Move protocol
+-------------
+
+The move engine starts a drain of the shadow lists when the load update of
+an interval ends, with projected loads copied from the new loads. It takes
+the heaviest of the six shadow heads, the lowest slice index on equal
+weights, and pops it. It skips the entry when the projected load of the
+entry's member is not above OVER. Otherwise it picks the link of the
+entry's link set that is under on its projected load, is not the entry's
+member, and has the lowest projected load (the lowest index on a tie).
+With no such link the entry is skipped.
+
+Cycles are counted at the slice's boundary registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - A
+     - ARM (bin, old member, new member, tag) stands in the slice's input
+       register, and the watch register loads at the end of A.
+   * - A+1
+     - the slice searches its shadow list, popped entries included, for
+       the bin as the list stands in this cycle, and keeps that entry's
+       weight, or 0.
+   * - A+1 to E-1
+     - every descriptor whose n+4 falls here and whose bin is the watched
+       bin makes the slice busy. The move check reads the bin's map lane
+       and counter word, judges the stamp as in Counts and stamps, and
+       requires the lane to hold the old member.
+   * - E = A + 16
+     - the report (idle, weight) stands in the slice's output register
+   * - E+1, E+2
+     - the top's input register, then its decision register: commit when
+       all six slices report idle, else abort
+   * - F = E + 3
+     - the decision stands in the slice's input register
+   * - from E
+     - a descriptor whose n+4 is at or after E and whose bin is watched is
+       held. At n+8 (never before E+4, so after F) it takes the new member
+       on commit and the map member on abort.
+   * - after F
+     - on commit, the next free maintenance slot writes the new member into
+       the map lane. Held descriptors keep being held until that write is
+       made, and lookups after it read the new member from the map.
+
+The move check uses the first free maintenance slot whose cycle n is
+after A. It counts only if that cycle n is at most A+8, because its result
+must be registered before E. A later check makes the slice report busy.
+The parser's idle cycle in every eight guarantees such a slot unless a
+table request is waiting, so the top never arms a move while a table
+access is pending.
+
+A descriptor whose group entry is invalid never makes the watch busy and is
+never held. Held descriptors take the decision whose tag matches theirs,
+and the slice keeps the last decision until the next one arrives. After an
+abort the watch ends at the end of F, so a hit whose n+4 is F is still held
+and takes the map member. The ``moved`` bit is set only for a held
+descriptor that takes the new member.
+
+The tag counts ARMs modulo 4 and is 1 for the first ARM after reset. The
+next ARM is at least 40 cycles after the previous one. A committed move's
+map write is made by A+31 at the latest (the first free slot after F, whose
+n is at most A+27), so the last held descriptor passes n+8 by A+35. On commit the projected load of the old
+member falls, and that of the new member rises, by the sum of the six
+reported weights.
+
+A second entry of a bin already moved is armed, fails the old-member check
+and aborts. With CTRL.move_en low the engine still arms moves and aborts
+them, and ABORTS counts them. A pulse of the interval end while the shadow
+lists are still draining discards what is left of them. A move already
+armed then ends with its decision, its projection and its count.
 
 Requests that meet on one resource
 ----------------------------------
@@ -137,165 +354,24 @@ Requests that meet on one resource
        winning, so the other bin of the word is never read from a word that
        is being written in the same cycle.
    * - A counter read and a counter write of one word at one edge
-     - The read data of the macro is not used; the forwarded word is.
+     - The read data of the macro is not used, and the forwarded word is.
    * - A bin map write against a lookup
      - Map writes are made only in maintenance slots, in which the map's
        read port is idle. A lookup before the write's slot reads the old
        member, a lookup after it the new one.
-   * - A move against a software map or group table write
-     - The table access engine runs one at a time. A software write waits
-       until the move has ended (committed or aborted, with its map write
-       done), and a move is not armed while a software write is pending.
-   * - The interval end against descriptors in flight
-     - The pulse marks exactly one pipeline position. The descriptor in
-       that position (or the empty cycle) is the first of the new interval
-       for its bin count, its link count and its heavy-list insert.
-       Descriptors ahead of it count in the old interval.
-   * - Two maintenance operations in one slot
-     - Cannot happen; the order of choice is table access, move check, map
-       write of a committed move, stamp scan.
    * - Group table write against a lookup of the same group
-     - The write is made in a maintenance slot at the lookup stage; lookups
+     - The write is made in a maintenance slot at the lookup stage. Lookups
        before it use the old entry, those after it the new.
-
-Slice pipeline
---------------
-
-Cycle n is the cycle in which a descriptor sits in the west port register.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cycle
-     - Work
-   * - n
-     - group table read; first half of CRC-32
-   * - n+1
-     - group entry returns; CRC-32 completes
-   * - n+2
-     - carry-save reduction of hash x count with base as one more row
-   * - n+3
-     - final adder gives the bin; entry validity
-   * - n+4
-     - bin map and counter word read; interval flag read and set; move
-       watch compare; forwarding compare; interval marker enters
-   * - n+5
-     - map word and counter word registered
-   * - n+6
-     - member lane and counter half selected; forwarding; length added;
-       stamp set
-   * - n+7
-     - sum written to the counter macro
-   * - n+8
-     - late binding of the member; link count; heavy-list insert
-   * - n+9
-     - east result register
-
-A maintenance slot is a cycle in which the west port register holds no
-descriptor. The parser leaves at least one in every eight cycles. A
-maintenance operation rides the pipeline in that position.
-
-Initialization after core reset
--------------------------------
-
-Let edge 0 be the first edge at which the slice samples ``core_rst_n``
-high. For the next 256 cycles the slice writes every group table entry with
-zero (count 0, so invalid) and every counter word with count 0 and stamp
-255. Descriptors loaded into the west port register before edge 258 are
-dropped and give no result. From edge 258 on every descriptor is accepted.
-At the top, the slice's ``core_rst_n`` is the top's reset register, one
-edge behind the pin, so the first accepted descriptor is sampled at the west
-pins at edge 259 or later, counted from the first edge at which the top
-samples ``core_rst_n`` high. Software must write the group table again after
-every core reset. The bin map is not cleared.
-
-Interval
---------
-
-The interval timer counts ticks of 256 x (TICK_DIV + 1) core cycles and
-ends an interval every INTERVAL ticks while CTRL.timer_en is set. The
-interval-end pulse reaches every slice in the same cycle and enters the
-pipeline at n+4 as a marker. At the marker, every interval flag is cleared.
-When the marker reaches n+8, the live heavy list is copied to the shadow
-list, the live list restarts empty (or holds only the marked descriptor's
-candidate), and the link dump starts.
-
-The link dump sends the 64 link counts in 64 consecutive cycles, link 0
-first, on ``link_valid``, ``link_index`` and ``link_bytes``, in lockstep in
-all six slices. Each count is cleared as it is sent. An update of that link
-in the same cycle is the first of the new interval.
-
-The load unit adds the six counts of each link and updates the link's load
-as ``load += (sum - load) >> EWMA.shift`` (arithmetic on 36 bits, load kept
-as 32 bits saturating). A link is over when its load is above OVER, and
-under when it is below UNDER. The over mask is broadcast to the slices when
-the dump ends.
-
-Heavy list
-----------
-
-The live list holds up to K entries (bin, weight, member, link set), sorted
-by weight, heaviest first. At n+8 each valid descriptor whose final member is
-marked over is a candidate, with its bin's new count as weight. An entry of
-the same bin is removed, and the candidate is inserted above every entry of
-equal or smaller weight. When the list is full, the last entry drops. A
-descriptor whose member is not over changes nothing.
-
-At the marker the list is copied to the shadow list. The top reads the
-shadow list from the head with ``list_pop``; popping moves a read pointer
-and keeps the entries, so a move can still find a popped entry's weight.
-
-Move protocol
--------------
-
-The move engine takes the heaviest of the six shadow heads and pops it. It
-skips the entry when its member's projected load is not above OVER, and
-otherwise picks the link of the entry's link set that is under and has the
-lowest projected load (the lowest index on a tie). With no such link the
-entry is skipped.
-
-Cycles are counted at the slice's boundary registers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cycle
-     - Event
-   * - A
-     - ARM (bin, old member, new member, tag) stands in the slice's input
-       register; the watch register loads at the end of A.
-   * - A+1 to E-1
-     - every descriptor whose n+4 falls here and whose bin is the watched
-       bin makes the slice busy. The first free maintenance slot reads the
-       bin's map lane and counter word; the stamp is judged idle or not as
-       in Counts and stamps, and the lane must hold the old member. Each
-       slice also finds the bin in its shadow list (popped entries
-       included) and takes that entry's weight, or 0.
-   * - E = A + 16
-     - the report (idle, weight) stands in the slice's output register
-   * - E+1, E+2
-     - the top's input register, then its decision register: commit when
-       all six slices report idle, else abort
-   * - F = E + 3
-     - the decision stands in the slice's input register
-   * - from E
-     - a descriptor whose n+4 is at or after E and whose bin is watched is
-       held: at n+8 (never before E+4, so after F) it takes the new member on
-       commit and the map member on abort.
-   * - after F
-     - on commit, the next free maintenance slot writes the new member into
-       the map lane. Held descriptors keep being held until that write
-       is made; lookups after it read the new member.
-
-The next ARM is at least 32 cycles after the previous one, by which time
-every held descriptor has passed n+8. On commit the projected load of the
-old member falls, and that of the new member rises, by the sum of the six
-reported weights. The projected loads are the loads of the last dump,
-updated by each commit of the interval.
-
-A second entry of a bin already moved fails the old-member check and
-aborts. A pulse of the interval end while the shadow lists are still
-draining discards what is left of them.
+   * - Several maintenance operations waiting for one slot
+     - The slot takes the first of table access, move check, map write of a
+       committed move and stamp scan, and the others wait.
+   * - A table access (read or write) against a move
+     - A table access waits until 40 cycles after the last ARM, when the
+       move has ended and its map write is done. No ARM is issued while a
+       table access is pending.
+   * - The interval end against descriptors in flight
+     - The marked position divides the bin counts and list inserts, and
+       each link's dump slot divides its link counts (see Interval).
 
 Memory BIST
 -----------
@@ -303,14 +379,42 @@ Memory BIST
 With ``mbist_en`` high, a write of 1 to MBIST_CTRL.start runs March C- on
 all 66 macros in parallel over addresses 0 to 255. Macros of 128 words
 ignore addresses from 128 on. Each macro has its own comparator and a
-sticky fail flag; the flags are cleared at the start. ``mbist_done`` rises
-when the run ends and stays high until the next start or a core reset.
-``mbist_fail`` is the OR of the 66 flags. Macro m of slice s has fail index
-11s + m, where m is 0 for the group table, 1 and 2 for the bin map macros and
-3 to 10 for the counter macros. BIST overwrites every macro, so the group
-table must be written again after it.
+sticky fail flag, and the flags are cleared at the start. A read that
+stands in a slice's BIST input register in cycle c shows in ``bist_fail`` in
+the slice's output register from cycle c+3. Macro m of slice s has fail
+index 11s + m, where m is 0 for the group table, 1 and 2 for the bin map
+macros and 3 to 10 for the counter macros.
 
-With ``mbist_en`` low, a write of MBIST_CTRL.start is ignored.
+The top registers each slice's ``bist_fail`` once, and MBIST_FAIL0 to 2
+read these registers. The ``mbist_fail`` pin is the OR of the 66 flags,
+registered once more. ``mbist_done`` rises when the run ends, after the
+flags of its last read have reached both, and stays high until the next
+start or a core reset. STATUS.mbist_done and STATUS.mbist_fail read the two
+pins.
+
+A start during a run restarts the march. With ``mbist_en`` low, a write of
+MBIST_CTRL.start is ignored, and a fall of ``mbist_en`` during a run stops
+it with ``mbist_done`` low. BIST overwrites every macro, so the group table
+must be written again after it.
+
+Initialization after core reset
+-------------------------------
+
+Let edge 0 be the first edge at which the slice samples ``core_rst_n``
+high. For the next 256 cycles the slice writes all group table entries with
+zero (count 0, so invalid) and all counter words with count 0 and stamp
+255. The reset itself clears the interval flags, the link counts and both
+heavy lists. The bin map is not cleared. Descriptors loaded into the west
+port register before edge 258 are dropped and give no result. From edge 258
+on every descriptor is accepted.
+
+At the top, the slice's ``core_rst_n`` is the top's reset register, one
+edge behind the pin. Counted from the first edge at which the top samples
+``core_rst_n`` high, the first accepted descriptor is sampled at the west
+pins at edge 259 or later, and STATUS.ready is set at edge 259. AHB-Lite
+transfers before that end with ERROR, so a table request reaches a slice's
+input register at edge 264 at the earliest. Software must write the group
+table again after every core reset.
 
 Resets
 ------
@@ -319,26 +423,48 @@ Resets
 synchronously to their own clocks.
 
 During a core reset alone, descriptors are dropped, no result is given,
-every register of the core domain returns to its reset value, and every
+the registers of the core domain return to their reset values, and every
 AHB-Lite transfer ends with ERROR. Initialization then runs as above.
 
 During a fabric reset alone, the core keeps forwarding descriptors and keeps
-its registers. The bridge returns to idle on both sides.
+its registers. The AHB-Lite slave starts no transfer and holds
+``ahb_hreadyout`` high with an OKAY response, and the bridge returns to idle
+on both sides.
 
-A reset of either side, however short, sets a flag that holds until the other
-side has seen it through its synchronizer. The transfer in flight then ends
-with ERROR and is never replayed, and each side waits for the other's
-request or acknowledge to return to idle before it starts again. The first
-transfer after the flag clears is served normally.
+A reset of either side, however short, sets a flag that holds until the
+other side has seen it through its synchronizer and has returned its
+request or acknowledge to idle. No transfer starts while a flag is up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Transfer in flight when the core resets
+     - ends with ERROR and is never replayed
+   * - Transfer that starts while the fabric side still sees the core's
+       reset flag
+     - ends with ERROR at once
+   * - Transfer after a fabric reset
+     - held with wait states until both flags have cleared (a few fabric
+       cycles), then served normally
+
+No transfer is made twice. A transfer that ends with ERROR because of
+a core reset may still have been made. The registers and the group table
+are reset anyway, but a MAP write can have reached the bin maps, so
+software must write that MAP entry again.
 
 AHB-Lite
 --------
 
-The slave answers every transfer with at least one wait state. Only word
-transfers (HSIZE = 2) are accepted; any other size, an address outside the
-map below, and every transfer while the core is in reset or initializing,
-end with a two-cycle ERROR. Writes to read-only registers are ignored and
-answered OKAY.
+The slave answers every transfer with at least one wait state. A register
+access typically takes 7 or 8 and a table access 11 to 15, more while a
+move or a load update is in progress. HTRANS IDLE and BUSY are ignored.
+Only word transfers (HSIZE = 2) to word-aligned addresses listed below are
+accepted. Any other transfer, and any transfer while the core is in reset
+or initializing, ends with a two-cycle ERROR. Writes to read-only registers
+are ignored and answered OKAY. Bits that the table does not name read 0 and
+ignore writes.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -363,7 +489,8 @@ answered OKAY.
      - RO
      - 0
      - [0] ready (core out of reset and initialized), [1] mbist_done,
-       [2] mbist_fail, [3] move_busy
+       [2] mbist_fail, [3] move_busy (from the start of a drain until the
+       move engine is idle)
    * - 0x000C
      - TICK_DIV
      - RW
@@ -373,7 +500,7 @@ answered OKAY.
      - INTERVAL
      - RW
      - 1000
-     - [15:0] ticks per interval; 0 acts as 1
+     - [15:0] ticks per interval, 0 acts as 1
    * - 0x0014
      - GAP
      - RW
@@ -398,7 +525,7 @@ answered OKAY.
      - TBL_SLICE
      - RW
      - 0
-     - [2:0] slice that answers table reads (0 to 5)
+     - [2:0] slice that answers GROUP and MAP reads (0 to 5)
    * - 0x0030
      - MBIST_CTRL
      - RW
@@ -445,11 +572,13 @@ answered OKAY.
      - none
      - [5:0] member of bin b (0 to 2,047)
 
-A GROUP write is checked first: an invalid entry ends with ERROR and is not
-written. A valid one is written into all six slices. A MAP write is written
-into all six bin maps. GROUP and MAP reads come from the slice that
-TBL_SLICE names. A table access holds HREADYOUT low until every slice has
-done it.
+A GROUP write is checked first, and an invalid entry ends with ERROR and is
+not written. A valid one is written into all six slices. A MAP write is
+written into all six bin maps. GROUP and MAP reads come from the slice that
+TBL_SLICE names, and with TBL_SLICE 6 or 7 they end with ERROR without
+reaching a slice. A table access holds HREADYOUT low until all six slices
+have done it. A LOAD read during a load update waits until the update is
+written and returns the new load.
 
 Ports of ``ecmp_top``
 ---------------------
@@ -516,7 +645,7 @@ the other side. ``scan_*`` and ``bist_mode`` are not registered.
    * - ``core_clk``, ``core_rst_n``
      - in
      - 1
-     - clock; reset from the top's reset register
+     - clock, and reset from the top's reset register
    * - ``west_valid``, ``west_desc``
      - in
      - 1, 160
@@ -532,8 +661,8 @@ the other side. ``scan_*`` and ``bist_mode`` are not registered.
    * - ``tbl_valid``, ``tbl_op``, ``tbl_addr``, ``tbl_wdata``
      - in
      - 1, 2, 11, 32
-     - table request, one cycle; op 0 group read, 1 group write,
-       2 map read, 3 map write
+     - table request, one cycle. Op 0 is group read, 1 group write,
+       2 map read, 3 map write.
    * - ``tbl_done``, ``tbl_rdata``
      - out
      - 1, 32
@@ -541,7 +670,7 @@ the other side. ``scan_*`` and ``bist_mode`` are not registered.
    * - ``ivl_end``, ``ivl_tick``
      - in
      - 1, 8
-     - interval-end pulse; current tick (0 to 254)
+     - interval-end pulse, current tick (0 to 254)
    * - ``link_over``
      - in
      - 64
@@ -579,7 +708,7 @@ the other side. ``scan_*`` and ``bist_mode`` are not registered.
        ``bist_clear``
      - in
      - 1, 1, 8, 1, 1
-     - BIST operation; data is the background bit repeated
+     - BIST operation, with data as the background bit repeated
    * - ``bist_fail``
      - out
      - 11

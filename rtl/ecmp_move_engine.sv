@@ -39,7 +39,7 @@ module ecmp_move_engine (
   // ages count edges after the ARM register loads (E is edge 17 at the slice output)
   // the decision register loads at edge 19, which puts the decision in the slice input register at F = E + 3
   localparam int REPORT_AGE  = 18;
-  localparam int ARM_SPACING = 32;
+  localparam int ARM_SPACING = 40;
   localparam int QUIET_AGE   = 40;
 
   // heads are sampled seven edges after the pop register, two more than the path through the slice needs
