@@ -440,8 +440,12 @@ request or acknowledge to idle. No transfer starts while a flag is up.
 
    * - Case
      - Outcome
-   * - Transfer in flight when the core resets
+   * - Transfer in flight when the core resets, before the core has
+       served it
      - ends with ERROR and is never replayed
+   * - Transfer that the core served before its reset, while the
+       acknowledge is still crossing
+     - ends with OKAY (read data from before the reset)
    * - Transfer that starts while the fabric side still sees the core's
        reset flag
      - ends with ERROR at once
