@@ -1,4 +1,4 @@
-module ecmp_heavy_list #(parameter int K = 56) (
+module ecmp_heavy_list #(parameter int K = 72) (
   input  logic        clk, rst_n,
   input  logic        cand_valid,
   input  logic [10:0] cand_bin,

@@ -1,7 +1,7 @@
 module ecmp_slice
   import ecmp_pkg::*;
 #(
-  parameter int K = 56
+  parameter int K = 72
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

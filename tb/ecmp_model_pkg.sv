@@ -147,7 +147,7 @@ package ecmp_model_pkg;
     int depth;
     heavy_entry_t entries[$];
 
-    function new(int depth = 56);
+    function new(int depth = 72);
       this.depth = depth;
     endfunction
 
@@ -225,7 +225,7 @@ package ecmp_model_pkg;
     ecmp_heavy_list live;
     ecmp_heavy_list shadow;
 
-    function new(int depth = 56);
+    function new(int depth = 72);
       this.depth = depth;
       live = new(depth);
       shadow = new(depth);
@@ -484,12 +484,13 @@ package ecmp_model_pkg;
     string messages[$];
     int results_checked;
     int reports_checked;
+    int reports_either;
     int links_checked;
     int list_checked;
     int table_checked;
     int held_commits;
 
-    function new(int depth = 56, int marker_delay = 0);
+    function new(int depth = 72, int marker_delay = 0);
       state = new(depth);
       this.marker_delay = marker_delay;
       name = $sformatf("marker delay %0d", marker_delay);
@@ -849,6 +850,8 @@ package ecmp_model_pkg;
         return;
       end
       seen = report_seen.pop_front();
+      if (expected_idle == 2)
+        reports_either++;
       if (expected_idle != 2 && seen.idle != expected_idle)
         mismatch(item.at, $sformatf("move report of bin %0d idle expected %0d got %0d (busy %0d, stamp %0d, lane %0d, old %0d)",
                                       move.bin, expected_idle, seen.idle, move.busy, stamp_state,
@@ -1051,7 +1054,7 @@ package ecmp_model_pkg;
     bit announced[2];
     int depth;
 
-    function new(int depth = 56);
+    function new(int depth = 72);
       this.depth = depth;
       foreach (models[index]) begin
         models[index] = new(depth, index);
@@ -1179,8 +1182,9 @@ package ecmp_model_pkg;
     function void summary();
       ecmp_slice_model chosen;
       chosen = best();
-      $display("model: %s, results %0d, reports %0d, link dumps %0d, list heads %0d, table reads %0d, held commits %0d, link split lag %0d",
-               chosen.name, chosen.results_checked, chosen.reports_checked, chosen.links_checked,
+      $display("model: %s, results %0d, reports %0d (%0d either way), link dumps %0d, list heads %0d, table reads %0d, held commits %0d, link split lag %0d",
+               chosen.name, chosen.results_checked, chosen.reports_checked, chosen.reports_either,
+               chosen.links_checked,
                chosen.list_checked, chosen.table_checked, chosen.held_commits, chosen.max_split_lag);
     endfunction
   endclass
