@@ -50,13 +50,19 @@ $(foreach stage,pdn scan global stitch place,$(eval $(call layout_stage,ecmp_top
 build/%.png: build/%.def flow/common/picture.tcl
 	LEVEL=$(word 1,$(subst /, ,$*)) STAGE=$(word 2,$(subst /, ,$*)) $(VIEWER) flow/common/picture.tcl >$(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
 
-.PHONY: floorplan-slice place-slice abstract-slice floorplan-top place-top pictures check-floorplan
+.PHONY: floorplan-slice place-slice abstract-slice floorplan-top place-top pictures run-pictures check-floorplan
 floorplan-slice: build/ecmp_slice/floorplan/ecmp_slice.def
 place-slice: build/ecmp_slice/place/ecmp_slice.def
 abstract-slice: $(SLICE_VIEWS)
 floorplan-top: build/ecmp_top/floorplan/ecmp_top.def
 place-top: build/ecmp_top/place/ecmp_top.def
 pictures: build/ecmp_slice/place/ecmp_slice.png build/ecmp_top/place/ecmp_top.png
+
+# small pictures for the run records
+# The view draws no cell at a coarse resolution, so the full picture is scaled down.
+runs/%_place.png: build/$$*/place/$$*.png
+	convert $< -resize 900x900 $@
+run-pictures: runs/ecmp_slice_place.png runs/ecmp_top_place.png
 
 # floorplan and scan targets
 check-floorplan: build/ecmp_slice/place/ecmp_slice.def build/ecmp_top/place/ecmp_top.def
