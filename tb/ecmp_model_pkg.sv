@@ -365,7 +365,7 @@ package ecmp_model_pkg;
       return link_bytes[link];
     endfunction
 
-    // 0 busy, 1 idle, 2 either (stamp or tick changed inside the window)
+    // 0 busy, 1 idle, 2 either
     function int bin_idle(int bin, longint tick_first, longint tick_last);
       bit idle_low;
       bit idle_high;
@@ -890,7 +890,7 @@ package ecmp_model_pkg;
             end else begin
               if (watch.free_slot < 0)
                 watch.free_slot = first_free_slot(watch.a + REPORT_DELAY + DECISION_DELAY + 1);
-              // the map write takes the first empty slot after F; allow three more cycles for the override to end
+              // the map write takes the first empty slot after F, and the override may last three cycles more
               if (watch.free_slot < 0 || at <= watch.free_slot + 4 + 3)
                 moved_either = 1;
             end
