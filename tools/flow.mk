@@ -44,3 +44,9 @@ build/ecmp_top/equiv/inputs.sha256: STAGE_SETTINGS = $(EQUIV_SETTINGS)
 build/%/equiv/report.json: build/%/equiv/inputs.sha256
 	cd $(realpath build)/$* && $(EQUIV) --config synth/equiv.yaml >equiv/equiv.log 2>&1 || { tail -n 5 equiv/equiv.log; exit 1; }
 	@grep -h 'Verdict' $(realpath build)/$*/equiv/equiv.log
+
+# simulator runs of the project's own checks: file list, top module, plusargs
+# Netlists run without specify blocks, from X, on the platform's cell models.
+SIM_CHECK_OPTIONS = --threads 2 --seed 1
+sim_rtl = $(SIM) $(SIM_CHECK_OPTIONS) -f $(1) --top $(2) $(3)
+sim_netlist = $(SIM) $(SIM_CHECK_OPTIONS) -nospecify -f $(1) --top $(2) $(3)
