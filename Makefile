@@ -9,6 +9,7 @@ all: synth-slice synth-top
 include tools/flow.mk
 -include flow/layout.mk
 include model/model.mk
+include checks/checks.mk
 
 synth-slice: build/ecmp_slice/synth/ecmp_slice.v
 synth-top: build/ecmp_top/synth/ecmp_top.v

@@ -1,0 +1,140 @@
+CHECK_TIMEOUT = timeout 600
+CELL_MODELS = build/checks/cell_models
+check_stage = $(if $(wildcard build/$(1)/final/$(1).odb),final,place)
+longest_chain = $$(awk '{ if ($$6 > n) n = $$6 } END { print n + 0 }' $(1))
+
+.PHONY: checks checks-bad scan-sim-slice scan-sim-top reset-check-slice reset-check-top \
+    flat-timing flat-timing-estimate scan-sim-bad reset-check-bad flat-timing-bad
+checks: scan-sim-slice scan-sim-top reset-check-slice reset-check-top flat-timing
+checks-bad: scan-sim-bad reset-check-bad flat-timing-bad
+
+# cell models
+$(CELL_MODELS)/models.f: checks/cell_models.sh
+	checks/cell_models.sh $(@D)
+
+# netlist of a level from its last layout stage: level, stage, folder, parasitics
+# A check reads the layout as it stands and never rebuilds it.
+define write_netlist
+	@test -f build/$(1)/$(2)/$(1).odb || { echo "missing build/$(1)/$(2)/$(1).odb"; exit 1; }
+	@mkdir -p $(3)
+	LEVEL=$(1) STAGE=$(2) OUT_DIR=$(3) PARASITICS=$(4) $(CHECK_TIMEOUT) $(PNR) checks/write_netlist.tcl \
+	    >$(3)/$(1).log 2>&1 || { tail -n 20 $(3)/$(1).log; exit 1; }
+endef
+
+# scan shift simulation
+SCAN_SLICE = build/ecmp_slice/scan_sim
+SCAN_TOP = build/ecmp_top/scan_sim
+SLICE_CHAINS = build/ecmp_slice/stitch/chains.rpt
+TOP_CHAINS = build/ecmp_top/stitch/chains.rpt
+SIM_MACROS = sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv
+
+scan-sim-slice: $(CELL_MODELS)/models.f
+	@test -f $(SLICE_CHAINS) || { echo "missing $(SLICE_CHAINS)"; exit 1; }
+	$(call write_netlist,ecmp_slice,$(call check_stage,ecmp_slice),$(SCAN_SLICE),none)
+	printf '%s\n' -f $(CELL_MODELS)/models.f $(SIM_MACROS) $(SCAN_SLICE)/ecmp_slice.v \
+	    checks/scan_shift.sv checks/scan_shift_slice_tb.sv >$(SCAN_SLICE)/files.f
+	$(CHECK_TIMEOUT) $(call sim_netlist,$(SCAN_SLICE)/files.f,scan_shift_slice_tb,+cycles=$$(($(call longest_chain,$(SLICE_CHAINS)) + 200))) \
+	    >$(SCAN_SLICE)/sim.log 2>&1 || { tail -n 20 $(SCAN_SLICE)/sim.log; exit 1; }
+	checks/scan_compare.py $(SCAN_SLICE)/sim.log $(SLICE_CHAINS) >$(SCAN_SLICE)/result.txt || { cat $(SCAN_SLICE)/result.txt; exit 1; }
+	@echo "ecmp_slice $(call check_stage,ecmp_slice): $$(tail -n 1 $(SCAN_SLICE)/result.txt)"
+
+# The slices run as their own netlists, so their chains are checked from
+# the top pins too.
+SLICE_CHAINS_IN_TOP = $(foreach slice,0 1 2 3 4 5,$(SLICE_CHAINS)@$$(($(slice) * 8)))
+
+scan-sim-top: $(CELL_MODELS)/models.f
+	@for report in $(SLICE_CHAINS) $(TOP_CHAINS); do test -f $$report || { echo "missing $$report"; exit 1; }; done
+	$(call write_netlist,ecmp_slice,$(call check_stage,ecmp_slice),$(SCAN_TOP),none)
+	$(call write_netlist,ecmp_top,$(call check_stage,ecmp_top),$(SCAN_TOP),none)
+	printf '%s\n' -f $(CELL_MODELS)/models.f $(SIM_MACROS) $(SCAN_TOP)/ecmp_slice.v $(SCAN_TOP)/ecmp_top.v \
+	    checks/scan_shift.sv checks/scan_shift_top_tb.sv >$(SCAN_TOP)/files.f
+	$(CHECK_TIMEOUT) $(call sim_netlist,$(SCAN_TOP)/files.f,scan_shift_top_tb,+cycles=$$(($(call longest_chain,$(SLICE_CHAINS) $(TOP_CHAINS)) + 200))) \
+	    >$(SCAN_TOP)/sim.log 2>&1 || { tail -n 20 $(SCAN_TOP)/sim.log; exit 1; }
+	checks/scan_compare.py $(SCAN_TOP)/sim.log $(TOP_CHAINS) $(SLICE_CHAINS_IN_TOP) >$(SCAN_TOP)/result.txt || { cat $(SCAN_TOP)/result.txt; exit 1; }
+	@echo "ecmp_top $(call check_stage,ecmp_top): $$(tail -n 1 $(SCAN_TOP)/result.txt)"
+
+# four-state reset check: level, bench, RTL folder, output folder
+define reset_check
+	@mkdir -p $(4)
+	checks/rtl_files.py $(1) $(3) checks/x_watch.sv checks/$(2).sv >$(4)/$(1).f
+	$(CHECK_TIMEOUT) $(call sim_rtl,$(4)/$(1).f,$(2),) >$(4)/$(1).log 2>&1 || { tail -n 20 $(4)/$(1).log; exit 1; }
+	@grep -h '^reset check\|^unknown' $(4)/$(1).log
+	@grep -q '^RESET CHECK PASS$$' $(4)/$(1).log
+endef
+
+reset-check-slice:
+	$(call reset_check,ecmp_slice,reset_slice_tb,rtl,build/checks/reset)
+
+reset-check-top:
+	$(call reset_check,ecmp_top,reset_top_tb,rtl,build/checks/reset)
+
+# flat timing
+FLAT_MODES = func mbist shift
+
+# timing of the top with six slices: input folder, report folder, parasitics
+define flat_timing
+	@mkdir -p $(2)
+	for mode in $(FLAT_MODES); do \
+	    SIGNOFF_MODE=$$mode IN_DIR=$(1) OUT_DIR=$(2) PARASITICS=$(3) $(CHECK_TIMEOUT) $(PNR) checks/flat_timing.tcl \
+	        >$(2)/$$mode.log 2>&1 || { tail -n 20 $(2)/$$mode.log; exit 1; }; \
+	done
+	checks/flat_summary.py $(2) $(3) >$(2)/summary.txt || { cat $(2)/summary.txt; exit 1; }
+	@cat $(2)/summary.txt
+endef
+
+flat-timing:
+	@for level in ecmp_slice ecmp_top; do \
+	    test -f build/$$level/final/$$level.odb || { echo "missing SPEF: $$level is not routed (no build/$$level/final/$$level.odb)"; exit 1; }; \
+	done
+	$(call write_netlist,ecmp_slice,final,build/flat/inputs,extracted)
+	$(call write_netlist,ecmp_top,final,build/flat/inputs,extracted)
+	$(call flat_timing,build/flat/inputs,build/flat,extracted)
+
+# a trial of the script on the placed levels, which gives figures but no verdict
+flat-timing-estimate:
+	$(call write_netlist,ecmp_slice,place,build/flat/estimated/inputs,estimated)
+	$(call write_netlist,ecmp_top,place,build/flat/estimated/inputs,estimated)
+	$(call flat_timing,build/flat/estimated/inputs,build/flat/estimated,estimated)
+
+# bad inputs
+# Each of these passes only when its check fails on a broken input in the
+# way that it should.
+SCAN_BAD = build/checks/scan_bad
+
+scan-sim-bad: scan-sim-slice
+	@mkdir -p $(SCAN_BAD)
+	checks/break_chain.py $(SCAN_SLICE)/ecmp_slice.v $(SLICE_CHAINS) 5 $(SCAN_BAD)/ecmp_slice.v
+	awk '$$2 == 3 { $$6 += 1 } { print }' $(SLICE_CHAINS) >$(SCAN_BAD)/chains.rpt
+	sed 's#^$(SCAN_SLICE)/ecmp_slice.v$$#$(SCAN_BAD)/ecmp_slice.v#' $(SCAN_SLICE)/files.f >$(SCAN_BAD)/files.f
+	grep -qx '$(SCAN_BAD)/ecmp_slice.v' $(SCAN_BAD)/files.f
+	$(CHECK_TIMEOUT) $(call sim_netlist,$(SCAN_BAD)/files.f,scan_shift_slice_tb,+cycles=$$(($(call longest_chain,$(SLICE_CHAINS)) + 200))) \
+	    >$(SCAN_BAD)/sim.log 2>&1 || { tail -n 20 $(SCAN_BAD)/sim.log; exit 1; }
+	! checks/scan_compare.py $(SCAN_BAD)/sim.log $(SCAN_BAD)/chains.rpt >$(SCAN_BAD)/result.txt
+	@grep '^FAIL' $(SCAN_BAD)/result.txt
+	@grep -q '^FAIL chain 3: [0-9]* flops simulated, [0-9]* stitched' $(SCAN_BAD)/result.txt
+	@grep -q '^FAIL chain 5: .*bits wrong$$' $(SCAN_BAD)/result.txt
+	@grep -qx '6 passed, 2 failed' $(SCAN_BAD)/result.txt
+	@echo "scan-sim-bad: both faults caught"
+
+RESET_BAD = build/checks/reset_bad
+
+reset-check-bad:
+	rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD)
+	cp -r rtl $(RESET_BAD)/rtl
+	sed -i -f tests/cases/slice_east_valid_reset.sed $(RESET_BAD)/rtl/ecmp_slice.sv
+	! cmp -s rtl/ecmp_slice.sv $(RESET_BAD)/rtl/ecmp_slice.sv
+	checks/rtl_files.py ecmp_slice $(RESET_BAD)/rtl checks/x_watch.sv checks/reset_slice_tb.sv >$(RESET_BAD)/ecmp_slice.f
+	! $(CHECK_TIMEOUT) $(call sim_rtl,$(RESET_BAD)/ecmp_slice.f,reset_slice_tb,) >$(RESET_BAD)/ecmp_slice.log 2>&1
+	@grep -h '^unknown\|^reset check' $(RESET_BAD)/ecmp_slice.log
+	@grep -q '^unknown east_valid ' $(RESET_BAD)/ecmp_slice.log
+	@echo "reset-check-bad: the missing reset was caught"
+
+FLAT_BAD = build/checks/flat_bad
+
+flat-timing-bad:
+	rm -rf $(FLAT_BAD)
+	$(call write_netlist,ecmp_slice,place,$(FLAT_BAD),none)
+	$(call write_netlist,ecmp_top,place,$(FLAT_BAD),none)
+	! SIGNOFF_MODE=func IN_DIR=$(FLAT_BAD) OUT_DIR=$(FLAT_BAD) $(CHECK_TIMEOUT) $(PNR) checks/flat_timing.tcl >$(FLAT_BAD)/func.log 2>&1
+	@grep -h 'missing SPEF' $(FLAT_BAD)/func.log
+	@echo "flat-timing-bad: netlists without SPEF were refused"

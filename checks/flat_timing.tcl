@@ -1,0 +1,95 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set mode $::env(SIGNOFF_MODE)
+set in_dir $::env(IN_DIR)
+set out_dir $::env(OUT_DIR)
+set slices {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5}
+
+foreach level {ecmp_slice ecmp_top} {
+    if {![file readable $in_dir/$level.v]} {
+        error "missing netlist $in_dir/$level.v"
+    }
+    if {![file readable $in_dir/$level.spef]} {
+        error "missing SPEF $in_dir/$level.spef"
+    }
+}
+
+# libraries by corner
+# The macros have a typical view alone, which serves both corners. The SDC
+# derates them by 10% for that.
+define_corners slow fast
+set families {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+foreach corner {slow fast} tag {SS FF} {
+    foreach vt {RVT LVT SLVT} {
+        dict for {family release} $families {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_$release
+        }
+    }
+    foreach macro {fakeram7_256x32 fakeregfile_128x64} {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+}
+
+# flat netlist
+read_verilog $in_dir/ecmp_slice.v
+read_verilog $in_dir/ecmp_top.v
+link_design -hier -no_black_boxes ecmp_top
+
+# parasitics
+file mkdir $out_dir
+read_spef $in_dir/ecmp_top.spef
+foreach slice $slices {
+    read_spef -path $slice $in_dir/ecmp_slice.spef
+}
+
+# constraints
+# Placed netlists have no clock tree yet, so their clocks stay ideal.
+set estimated [expr {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "estimated"}]
+set ::clock_tree_built [expr {!$estimated}]
+read_sdc constraints/ecmp_top.sdc
+if {!$estimated} {
+    set_propagated_clock [all_clocks]
+}
+
+# unannotated nets
+# A SPEF whose names do not match the netlist leaves nets without wires and
+# gives slack that is too good, so a net that drives a load must be
+# annotated. Outputs that drive nothing and tie cells are passed over.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach name [lrange [split [string trim $annotation] \n] 1 end] {
+    set name [string trim $name]
+    set driver [get_pins -quiet $name]
+    if {[llength $driver]} {
+        if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            continue
+        }
+    } else {
+        set driver [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend unannotated $name
+    }
+}
+set report [open $out_dir/${mode}_unannotated.rpt w]
+puts $report [join $unannotated \n]
+close $report
+puts "[llength $unannotated] driven nets without parasitics"
+if {!$estimated && [llength $unannotated]} {
+    error "[llength $unannotated] driven nets without parasitics, see $out_dir/${mode}_unannotated.rpt"
+}
+
+# reports
+set summary [open $out_dir/$mode.txt w]
+foreach corner {slow fast} {
+    foreach {check side} {setup max hold min} {
+        set wns [sta::worst_slack -$side -corner $corner]
+        set tns [sta::total_negative_slack -$side -corner $corner]
+        puts $summary [format "mode %s corner %s %s wns %.1f ps tns %.1f ps" $mode $corner $check $wns $tns]
+        report_checks -path_delay $side -corner $corner -group_path_count 5 -digits 1 \
+            > $out_dir/${mode}_${corner}_$check.rpt
+    }
+}
+report_check_types -max_slew -max_capacitance -violators > $out_dir/${mode}_limits.rpt
+close $summary
+puts [exec cat $out_dir/$mode.txt]

@@ -1,0 +1,1 @@
+/^      east_valid <= 1'b0;$/d
