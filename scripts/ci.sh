@@ -48,5 +48,9 @@ done
 
 step floorplan-check make check-floorplan
 
+for check in scan-sim-slice scan-sim-top reset-check-slice reset-check-top; do
+  step "$check" make "$check"
+done
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
