@@ -48,14 +48,15 @@ plan.
      - high
      - Mode pins and chain ends are buffered nets, timed in every mode,
        never registered.
-     - scan shift simulation through every chain (not yet run)
+     - scan shift simulation through every chain of both levels
+       (``make scan-sim-slice scan-sim-top``)
    * - DR-5
      - The east third of a 210 um slice could not hold the lists and link
        counters (about 7,100 scan flops at K = 56).
      - high
      - Regions are sized from synthesized area, the lists take about the
        east half, and the outline grows.
-     - first slice placement, runs/
+     - first slice placement (runs/trial_placement.rst)
    * - DR-6
      - A 2% share of IR drop at the top could not be met at 5 W/mm2, and
        rotated macros' M4 stripes ran parallel to the M5 straps.
@@ -63,7 +64,8 @@ plan.
      - Shares of 0.5% (slice) and 2.5% (top); macros are not rotated, so
        their M4 stripes cross the slice's M5 straps; the top mesh is sized
        by a grid-only IR run.
-     - grid-only IR run (not yet run)
+     - grid-only IR run (``make ir-top``, runs/top_grid_ir.rst); sign-off's
+       ``ir`` not yet run
    * - DR-7
      - The next ARM overwrote the watch register while descriptors held for
        the previous move were still in flight, so one took the next move's
@@ -97,7 +99,8 @@ plan.
      - medium
      - Carry-save reduction with the base as one more row at n+2, the final
        adder alone at n+3.
-     - placed timing of the slice, runs/
+     - placed timing of the slice, with the n+2 and n+3 worst paths
+       (runs/trial_placement.rst)
    * - DR-12
      - ARM carried no old member, so a bin listed in two slices was moved
        twice.
