@@ -2,6 +2,7 @@ package ecmp_model_pkg;
 
   localparam int BIN_COUNT = 2048;
   localparam int LINK_COUNT = 64;
+  localparam int LIST_DEPTH = 72;
   localparam int GROUP_COUNT = 256;
   localparam int COUNT_MAX = 24'hFFFFFF;
   localparam longint LINK_MAX = 64'hFFFF_FFFF;
@@ -147,7 +148,7 @@ package ecmp_model_pkg;
     int depth;
     heavy_entry_t entries[$];
 
-    function new(int depth = 72);
+    function new(int depth = LIST_DEPTH);
       this.depth = depth;
     endfunction
 
@@ -225,7 +226,7 @@ package ecmp_model_pkg;
     ecmp_heavy_list live;
     ecmp_heavy_list shadow;
 
-    function new(int depth = 72);
+    function new(int depth = LIST_DEPTH);
       this.depth = depth;
       live = new(depth);
       shadow = new(depth);
@@ -490,7 +491,7 @@ package ecmp_model_pkg;
     int table_checked;
     int held_commits;
 
-    function new(int depth = 72, int marker_delay = 0);
+    function new(int depth = LIST_DEPTH, int marker_delay = 0);
       state = new(depth);
       this.marker_delay = marker_delay;
       name = $sformatf("marker delay %0d", marker_delay);
@@ -1054,7 +1055,7 @@ package ecmp_model_pkg;
     bit announced[2];
     int depth;
 
-    function new(int depth = 72);
+    function new(int depth = LIST_DEPTH);
       this.depth = depth;
       foreach (models[index]) begin
         models[index] = new(depth, index);

@@ -109,6 +109,7 @@ module ecmp_slice_tb;
     int last_arm;
 
     int dump_count;
+    int shadow_bins[$];
 
     logic [63:0] random_state;
 
@@ -308,7 +309,7 @@ module ecmp_slice_tb;
 
     // reset
 
-    task reset_core(int low_cycles);
+    task reset_core(int low_cycles, bit end_bist = 0);
       int r;
       r = cycle + 1;
       port.core_rst_n = 1'b0;
@@ -319,6 +320,10 @@ module ecmp_slice_tb;
       port.core_rst_n = 1'b1;
       edge0 = cycle + 1;
       scoreboard.reset_released(edge0);
+      // the init writes from edge0 + 1 on, so BIST mode may hold through edge0
+      step();
+      if (end_bist)
+        port.bist_mode = 1'b0;
       // the slice may register its reset again, so outputs are judged quiet from r+2
       quiet_from = r + 2;
       quiet_to = edge0 + 4;
@@ -435,12 +440,14 @@ module ecmp_slice_tb;
     task read_shadow(int expected_minimum, int limit = 100);
       int pops;
       pops = 0;
+      shadow_bins.delete();
       steps(12);
       forever begin
         scoreboard.observe_list(cycle, pops, port.list_valid, int'(port.list_bin), int'(port.list_weight),
                              int'(port.list_member), int'(port.list_set));
         if (port.list_valid !== 1'b1 || pops == limit)
           break;
+        shadow_bins.push_back(int'(port.list_bin));
         port.list_pop = 1'b1;
         pops++;
         steps(4);
@@ -537,7 +544,7 @@ module ecmp_slice_tb;
       if ($value$plusargs("seed=%d", seed))
         random_state = random_state ^ (64'(seed) << 20);
       bench_errors = 0;
-      scoreboard = new(72);
+      scoreboard = new(LIST_DEPTH);
       watchdog_limit = watchdog_cycles;
       cycle = 0;
       checking_from = 5;
@@ -814,6 +821,30 @@ module ecmp_slice_tb;
         while (cycle + 1 - last_pulse < 256)
           step();
       end
+
+      // every bin counted in one interval and restarted in the next
+      traffic_on = 0;
+      steps(20);
+      for (int g = 0; g < GROUP_COUNT; g++)
+        write_group(g, make_group(8 * g, 8, g % 8));
+      write_maps(0, BIN_COUNT, 37, 1);
+      for (int pass = 0; pass < 2; pass++) begin
+        int n;
+        n = cycle + 10;
+        for (int bin = 0; bin < BIN_COUNT; bin++) begin
+          int target;
+          if (n % 8 == 5)
+            n++;
+          // the second pass runs backwards, so most bins follow another bin of their flag bank
+          target = (pass == 0) ? bin : BIN_COUNT - 1 - bin;
+          forced[n] = descriptor_for_bin(target / 8, target, (pass == 0) ? 10000 : 1 + target % 200);
+          n++;
+        end
+        while (cycle < n + 20)
+          step();
+        interval_end();
+        read_shadow(LIST_DEPTH);
+      end
       finish_run();
     endtask
 
@@ -960,7 +991,7 @@ module ecmp_slice_tb;
       write_group(51, make_group(0, 64, 4));
       write_maps(1900, 8, 12, 1);
       write_maps(0, 64, 0, 64);
-      set_over(64'h0000_0000_0000_1000);
+      set_over('1);
       set_gap(1);
       quiet(12);
       traffic_groups = '{51};
@@ -1001,6 +1032,22 @@ module ecmp_slice_tb;
       forced[cycle + 3] = descriptor_for_bin(50, bin, 10);
       steps(20);
       read_table(2, bin);
+
+      // weights found deep in a full shadow list
+      traffic_on = 0;
+      for (int index = 0; index < 64; index++)
+        forced[cycle + 10 + index + index / 7] = descriptor_for_bin(51, index, 100 + 37 * index);
+      steps(90);
+      while (cycle + 1 - last_pulse < 256)
+        step();
+      interval_end();
+      read_shadow(60);
+      foreach (shadow_bins[index])
+        if (index % 7 == 3 || index == shadow_bins.size() - 1) begin
+          arm(shadow_bins[index], map_shadow[shadow_bins[index]], 1, index % 4);
+          decide(0, committed);
+          steps(20);
+        end
       finish_run();
     endtask
 
@@ -1099,15 +1146,17 @@ module ecmp_slice_tb;
       write_group(1, make_group(10, 1, 1));
       write_group(2, make_group(11, 1, 1));
       write_group(3, make_group(12, 1, 1));
-      write_group(4, make_group(400, 70, 2));
+      write_group(4, make_group(400, LIST_DEPTH + 14, 2));
+      write_group(5, make_group(600, 100, 3));
       write_maps(10, 3, 7, 1);
-      write_maps(400, 70, 7, 1);
+      write_maps(400, LIST_DEPTH + 14, 7, 1);
+      write_maps(600, 100, 7, 1);
       set_over(64'h0000_0000_0000_0080);
       quiet(12);
 
       // fill past the list depth
       n = cycle + 10;
-      for (int index = 0; index < 70; index++) begin
+      for (int index = 0; index < LIST_DEPTH + 14; index++) begin
         if (n % 8 == 0)
           n++;
         forced[n] = descriptor_for_bin(4, 400 + index, index < 20 ? 500 : 100 + index);
@@ -1133,7 +1182,7 @@ module ecmp_slice_tb;
       while (cycle < n + 20)
         step();
       interval_end();
-      read_shadow(72);
+      read_shadow(LIST_DEPTH);
 
       // restart after the interval
       n = cycle + 10;
@@ -1147,6 +1196,19 @@ module ecmp_slice_tb;
         step();
       interval_end();
       read_shadow(3);
+
+      // bins climbing and falling through a full list
+      n = cycle + 10;
+      for (int index = 0; index < 2400; index++) begin
+        if (n % 8 == 0)
+          n++;
+        forced[n] = descriptor_for_bin(5, 600 + pick(0, 99), pick(0, 99) < 10 ? pick(0, 16383) : pick(0, 400));
+        n++;
+      end
+      while (cycle < n + 20 || cycle + 1 - last_pulse < 256)
+        step();
+      interval_end();
+      read_shadow(LIST_DEPTH);
       finish_run();
     endtask
 
@@ -1156,6 +1218,7 @@ module ecmp_slice_tb;
       steps(4);
       arm(bin, map_shadow[bin], 9, bin % 4);
       decide(0, committed);
+      steps(12);
     endtask
 
     task run_idle();
@@ -1197,18 +1260,29 @@ module ecmp_slice_tb;
       steps(100);
       forced[cycle + 3] = descriptor_for_bin(1, 1000, 64);
       forced[cycle + 5] = descriptor_for_bin(1, 1002, 64);
+      forced[cycle + 6] = descriptor_for_bin(1, 1003, 64);
       steps(10);
       hit_tick = tick_total;
       spare = 1005;
       ages = '{0, 5, 6, 100, 127, 128, 200, 254, 256, 258, 260, 261};
       foreach (ages[index]) begin
-        while (tick_total - hit_tick < ages[index] || tick_next - cycle < 120 || tick_next - cycle > 200)
+        while (tick_total - hit_tick < ages[index] || tick_next - cycle < 230 || tick_next - cycle > 245)
           step();
         probe(1000, 5);
-        steps(20);
-        if (ages[index] == 127 || ages[index] == 128)
+        // both halves of a counter word after the stamp scan has passed them
+        if (ages[index] >= 100) begin
           probe(1002, 127);
-        else begin
+          probe(1003, 127);
+          if (ages[index] == 128) begin
+            forced[cycle + 3] = descriptor_for_bin(1, 1012, 64);
+            forced[cycle + 4] = descriptor_for_bin(1, 1013, 64);
+            steps(8);
+          end
+          if (ages[index] == 200 || ages[index] == 254) begin
+            probe(1012, 127);
+            probe(1013, 127);
+          end
+        end else begin
           probe(spare, 5);
           spare = (spare == 1015) ? 1005 : spare + 1;
         end
@@ -1321,6 +1395,26 @@ module ecmp_slice_tb;
         expected_fail[fault_index] = 1'b1;
       bist_run = 1;
       quiet(12);
+
+      // group table addresses told apart by their contents
+      if (expected_fail == '0) begin
+        write_group(1, '1);
+        write_group(3, '1);
+        port.bist_mode = 1'b1;
+        steps(4);
+        port.bist_clear = 1'b1;
+        step();
+        for (int address = 0; address < 4; address++)
+          march(0, address % 2, address);
+        steps(12);
+        if (port.bist_fail[0] !== 1'b0)
+          bench_error("group table collar read the wrong address");
+        march(0, 0, 1);
+        steps(12);
+        if (port.bist_fail[0] !== 1'b1)
+          bench_error("group table collar missed a wrong word");
+      end
+
       port.bist_mode = 1'b1;
       steps(4);
       port.bist_clear = 1'b1;
@@ -1362,11 +1456,27 @@ module ecmp_slice_tb;
       steps(4);
       if (port.bist_fail !== '0)
         bench_error($sformatf("bist_clear left flags set: %b", port.bist_fail));
-      port.bist_mode = 1'b0;
-      steps(4);
-      bist_run = 0;
       scoreboard.bist_done(cycle + 1);
-      steps(8);
+
+      // one-cycle resets with a failing read in flight
+      for (int lead = -1; lead < 3; lead++) begin
+        port.bist_valid = 1'b1;
+        port.bist_write = 1'b0;
+        port.bist_data = 1'b1;
+        port.bist_addr = 8'(8 + lead);
+        if (lead >= 0)
+          steps(lead + 1);
+        reset_core(1, 1);
+        steps(8);
+        if (port.bist_fail !== '0)
+          bench_error($sformatf("fail flags %b after a core reset, read %0d cycles before it", port.bist_fail, lead));
+        wait_ready();
+        port.bist_mode = 1'b1;
+        steps(2);
+      end
+      port.bist_mode = 1'b0;
+      bist_run = 0;
+      steps(4);
 
       for (int g = 0; g < 8; g++)
         read_table(0, g * 37);
