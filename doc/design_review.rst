@@ -78,8 +78,13 @@ plan.
      - A descriptor counted its bin in the old interval but inserted its
        old count into the new, empty list.
      - medium
-     - The interval end travels down the pipeline as a marker from n+4.
-     - slice bench run ``test=interval``
+     - The interval end travels down the pipeline as a marker from n+4,
+       so one descriptor is the first of the new interval for its bin
+       count and its list insert. Link counts change interval at each
+       link's dump slot, link 0 with the marker, which moves at most 63
+       descriptors between intervals.
+     - slice bench run ``test=interval`` (exact for bin counts, the list
+       and link 0)
    * - DR-9
      - An invalid group entry aliased another group's bins, and a move then
        crossed link sets; after BIST every group had count 0.
