@@ -35,7 +35,7 @@ signoff_step() {
 }
 
 for level in ecmp_slice ecmp_top; do
-  step "$level-function" signoff_step "$level-function" signoff/$level.toml --only lock,design,bench${MUTANTS:+,mutants}
+  step "$level-function" signoff_step "$level-function" signoff/$level.toml --only lock,design,bench,coverage,mutants -j "${CI_CORES:-12}"
 done
 
 for target in ${CI_FLOW_TARGETS:-place-slice place-top}; do
