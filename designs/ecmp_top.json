@@ -69,7 +69,8 @@
       "+test=reset_traffic",
       "+test=move",
       "+test=move_flow",
-      "+test=interval"
+      "+test=interval",
+      "+test=mbist +fault_macro=u_slice4*g_map[1] +fault_bit=9 +fault_value=0 +fault_index=46"
     ]
   },
   "spec": "doc/specification.rst",

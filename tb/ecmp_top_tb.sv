@@ -498,9 +498,11 @@ module ecmp_top_tb;
   // traffic
   bit traffic_on [PORTS];
   bit random_traffic [PORTS];
-  int stream_group [PORTS];
-  int stream_period [PORTS];
-  int stream_phase [PORTS];
+  localparam int STREAMS = 3;
+  int stream_group [PORTS][STREAMS];
+  int stream_period [PORTS][STREAMS];
+  int stream_phase [PORTS][STREAMS];
+  int stream_length [PORTS][STREAMS];
   int idle_slot [PORTS];
   logic [159:0] script [PORTS][SCRIPT_DEPTH];
   int script_head [PORTS];
@@ -539,9 +541,12 @@ module ecmp_top_tb;
         end else if (random_traffic[p]) begin
           desc = random_desc();
           send = 1'b1;
-        end else if (stream_group[p] >= 0 && int'((core_edge + 1) % stream_period[p]) == stream_phase[p]) begin
-          desc = make_desc(8'(stream_group[p]), random.key(), 14'd1);
-          send = 1'b1;
+        end else begin
+          for (int k = 0; k < STREAMS && !send; k++)
+            if (stream_group[p][k] >= 0 && int'((core_edge + 1) % stream_period[p][k]) == stream_phase[p][k]) begin
+              desc = make_desc(8'(stream_group[p][k]), random.key(), 14'(stream_length[p][k]));
+              send = 1'b1;
+            end
         end
       end
       if (send) begin
@@ -1303,7 +1308,8 @@ module ecmp_top_tb;
 
     // unmapped addresses and sizes other than a word
     unmapped = '{16'h0028, 16'h002C, 16'h0048, 16'h004C, 16'h0060, 16'h007C, 16'h00C0, 16'h00FC,
-                 16'h0200, 16'h0800, 16'h0FFC, 16'h1400, 16'h1FFC, 16'h4000, 16'h8000, 16'hFFFC};
+                 16'h0200, 16'h0800, 16'h0FFC, 16'h1400, 16'h1FFC, 16'h4000, 16'h8000, 16'hFFFC,
+                 16'h0006, 16'h0015, 16'h1002, 16'h2003};
     foreach (unmapped[i]) begin
       read_error(unmapped[i]);
       write_error(unmapped[i], 32'hFFFF_FFFF);
@@ -1407,8 +1413,13 @@ module ecmp_top_tb;
     end
   endtask
 
+  // a one-cycle fabric reset at every phase of a register read and write and of a bin map read and write
   task automatic run_reset_fabric();
-    int durations [2];
+    logic [15:0] target [4];
+    logic [31:0] old_value [4];
+    logic [31:0] new_value [4];
+    logic [31:0] mask [4];
+    int durations [4];
     int errors_seen;
     int abandoned;
     int unsigned start;
@@ -1417,31 +1428,41 @@ module ecmp_top_tb;
     logic [31:0] settled;
     int first_status;
     int status;
+    bit write;
+    target = '{REG_GAP, REG_GAP, REG_MAP + 16'(4 * 5), REG_MAP + 16'(4 * 5)};
+    old_value = '{32'h55, 32'h55, 32'h15, 32'h15};
+    new_value = '{32'h55, 32'h2A, 32'h15, 32'h2A};
+    mask = '{32'h7F, 32'h7F, 32'h3F, 32'h3F};
     power_on();
     wait_ready();
     program_small_tables();
     write_okay(REG_OVER, 32'h1234_5678);
     write_okay(REG_LINKSET + 16'h0008, 32'hCAFE_F00D);
     start_traffic(1'b1);
-    start = fabric_edge;
-    read_okay(REG_GAP, data);
-    durations[0] = int'(fabric_edge - start);
-    start = fabric_edge;
-    write_okay(REG_GAP, 32'h55);
-    durations[1] = int'(fabric_edge - start);
-    note($sformatf("read takes %0d and write %0d fabric cycles", durations[0], durations[1]));
+    for (int kind = 0; kind < 4; kind++) begin
+      write_okay(target[kind], old_value[kind]);
+      start = fabric_edge;
+      if (kind % 2 == 0)
+        read_okay(target[kind], data);
+      else
+        write_okay(target[kind], old_value[kind]);
+      durations[kind] = int'(fabric_edge - start);
+    end
+    note($sformatf("register read and write take %0d and %0d, map read and write %0d and %0d fabric cycles",
+                   durations[0], durations[1], durations[2], durations[3]));
 
     errors_seen = 0;
     abandoned = 0;
-    for (int kind = 0; kind < 2; kind++) begin
+    for (int kind = 0; kind < 4; kind++) begin
+      write = kind % 2 == 1;
       for (int offset = 0; offset <= durations[kind] + 2; offset++) begin
-        write_okay(REG_GAP, 32'h55);
+        write_okay(target[kind], old_value[kind]);
         fork
           begin
-            if (kind == 0)
-              reg_read(REG_GAP, first_data, first_status);
+            if (write)
+              reg_write(target[kind], new_value[kind], first_status);
             else
-              reg_write(REG_GAP, 32'h2A, first_status);
+              reg_read(target[kind], first_data, first_status);
           end
           begin
             fabric_cycles(offset);
@@ -1453,37 +1474,39 @@ module ecmp_top_tb;
         if (first_status == BUS_ABANDONED)
           abandoned++;
         else if (first_status != BUS_OKAY)
-          fail($sformatf("fabric reset %0d cycles into a %s: status %0d", offset, kind_name[kind], first_status));
-        else if (kind == 0 && (first_data & 32'h7F) !== 32'h55)
-          fail($sformatf("fabric reset %0d cycles into a read: OKAY with %h", offset, first_data));
+          fail($sformatf("fabric reset %0d cycles into access %0d: status %0d", offset, kind, first_status));
+        else if (!write && (first_data & mask[kind]) !== old_value[kind])
+          fail($sformatf("fabric reset %0d cycles into a read of %h: OKAY with %h", offset, target[kind], first_data));
 
         // address phase on the first edge that samples the fabric reset high
-        reg_read(REG_GAP, data, status);
+        reg_read(target[kind], data, status);
         settled = 'x;
         if (status == BUS_OKAY)
-          settled = data & 32'h7F;
+          settled = data & mask[kind];
         else if (status == BUS_ERROR)
           errors_seen++;
         else
           fail($sformatf("access right after a fabric reset: status %0d", status));
         for (int attempt = 0; attempt < 10 && status != BUS_OKAY; attempt++) begin
-          reg_read(REG_GAP, data, status);
-          settled = data & 32'h7F;
+          reg_read(target[kind], data, status);
+          settled = data & mask[kind];
         end
         if (status != BUS_OKAY)
           fail("no OKAY after a fabric reset");
-        else if (settled !== 32'h55 && !(kind == 1 && settled === 32'h2A))
-          fail($sformatf("GAP reads %h after a fabric reset %0d cycles into a %s", settled, offset, kind_name[kind]));
-        core_cycles(60);
-        read_expect(REG_GAP, settled, 32'h7F);
-        write_okay(REG_GAP, 32'h33);
-        core_cycles(30);
-        read_expect(REG_GAP, 32'h33, 32'h7F);
+        else if (settled !== old_value[kind] && settled !== new_value[kind])
+          fail($sformatf("%h reads %h after a fabric reset %0d cycles into access %0d", target[kind], settled, offset, kind));
+        core_cycles(20);
+        read_expect(target[kind], settled, mask[kind]);
+        write_okay(target[kind], 32'h33 & mask[kind]);
+        core_cycles(10);
+        read_expect(target[kind], 32'h33, mask[kind]);
       end
     end
     note($sformatf("%0d transfers cut by the fabric reset, %0d first accesses after it ended with ERROR", abandoned, errors_seen));
     read_expect(REG_OVER, 32'h1234_5678, 32'hFFFF_FFFF);
     read_expect(REG_LINKSET + 16'h0008, 32'hCAFE_F00D, 32'hFFFF_FFFF);
+    for (int slice = 0; slice < PORTS; slice++)
+      table_read_expect(slice, REG_MAP + 16'(4 * 5), 32'h33, 32'h3F);
     wait_traffic_drained();
     if (results_total < 1000)
       fail($sformatf("only %0d results during the fabric resets", results_total));
@@ -1699,87 +1722,200 @@ module ecmp_top_tb;
   endtask
 
   localparam int LINK_BUSY = 30;
-  localparam int LINK_FIRST_SPARE = 31;
-  localparam int LINK_SECOND_SPARE = 32;
+  localparam int LINK_OTHER_BUSY = 35;
+  localparam int FLOW_SPARES = 4;
+  localparam int OTHER_SPARES = 2;
+  localparam int QUIET_BINS = 12;
+  localparam int FIRST_QUIET_GROUP = 60;
 
-  // busy bins are hit more often than the gap allows and must keep their member
+  function automatic int quiet_bin(int index);
+    return 100 + 167 * index;
+  endfunction
+
+  function automatic int quiet_slice(int index, int copy);
+    return copy == 0 ? index % PORTS : (index + 1 + index / PORTS) % PORTS;
+  endfunction
+
+  // every weight differs from all others, so that no two shadow heads tie, and the second slice's
+  // share ranges from under half to over four times the first, so that the six-slice sums decide
+  function automatic int quiet_weight(int index, int slice);
+    if (slice == quiet_slice(index, 0))
+      return 40 + 13 * index;
+    return 26 + 29 * ((7 * index) % QUIET_BINS);
+  endfunction
+
+  task automatic add_stream(int port, int group, int period, int phase, int length);
+    for (int k = 0; k < STREAMS; k++)
+      if (stream_group[port][k] < 0) begin
+        stream_group[port][k] = group;
+        stream_period[port][k] = period;
+        stream_phase[port][k] = phase;
+        stream_length[port][k] = length;
+        traffic_on[port] = 1'b1;
+        return;
+      end
+    fail($sformatf("port %0d has no free stream", port));
+  endtask
+
+  // busy bins are hit more often than the gap allows and must keep their member; quiet bins move
+  // heaviest shadow head first, each to the under link of lowest projected load in its set, the even
+  // ones from link 30 to links 31 to 34 and the odd ones from link 35 to links 36 and 37
   task automatic run_move_flow();
     logic [31:0] data;
-    int bin_list [8];
-    int destinations [8];
-    bin_list = '{1200, 1201, 1210, 1211, 1220, 1221, 1222, 1223};
+    int busy_bins [15];
+    int hits [PORTS][QUIET_BINS];
+    int left [PORTS][QUIET_BINS];
+    int remaining;
+    int projected [FLOW_SPARES + OTHER_SPARES];
+    int first;
+    int count;
+    int member [QUIET_BINS];
+    int head [PORTS];
+    int pick;
+    int index;
+    int spare;
+    int sum;
+    int moves;
+    ecmp_heavy_list lists [PORTS];
+    heavy_entry_t entry;
     power_on();
     wait_ready();
     exact_members = 1'b0;
     min_idle_cycles = 256 + 1;
     write_okay(REG_OVER, 32'd200);
-    write_okay(REG_UNDER, 32'd150);
+    write_okay(REG_UNDER, 32'd3000);
     write_okay(REG_EWMA, 32'd0);
     write_okay(REG_GAP, 32'd1);
     write_okay(REG_TICK_DIV, 32'd0);
     write_okay(REG_INTERVAL, 32'd8);
-    write_okay(REG_LINKSET + 16'h0020, (32'h1 << LINK_BUSY) | (32'h1 << LINK_FIRST_SPARE));
-    write_okay(REG_LINKSET + 16'h0024, 32'h1 << (LINK_SECOND_SPARE - 32));
-    for (int i = 0; i < 8; i++) begin
-      write_okay(REG_GROUP + 16'(4 * (50 + i)), make_group(bin_list[i], 1, 4));
-      write_okay(REG_MAP + 16'(4 * bin_list[i]), LINK_BUSY);
+    write_okay(REG_LINKSET + 16'h0020, 32'h1 << LINK_BUSY | 32'h1 << (LINK_BUSY + 1));
+    write_okay(REG_LINKSET + 16'h0024, 32'h7);
+    write_okay(REG_LINKSET + 16'h002C, 32'h38);
+    for (int i = 0; i < 15; i++) begin
+      busy_bins[i] = 1200 + 58 * i;
+      write_okay(REG_GROUP + 16'(4 * (40 + i)), make_group(busy_bins[i], 1, i < 14 ? 4 : 5));
+      write_okay(REG_MAP + 16'(4 * busy_bins[i]), i < 14 ? LINK_BUSY : LINK_OTHER_BUSY);
     end
-    write_okay(REG_GROUP + 16'(4 * 40), make_group(1000, 1, 0));
+    for (int i = 0; i < QUIET_BINS; i++) begin
+      write_okay(REG_GROUP + 16'(4 * (FIRST_QUIET_GROUP + i)), make_group(quiet_bin(i), 1, 4 + i % 2));
+      write_okay(REG_MAP + 16'(4 * quiet_bin(i)), i % 2 == 0 ? LINK_BUSY : LINK_OTHER_BUSY);
+    end
+    write_okay(REG_GROUP + 16'(4 * 20), make_group(1000, 1, 0));
     write_okay(REG_MAP + 16'(4 * 1000), LINK_MARKER);
     write_okay(REG_CTRL, CTRL_TIMER_EN | CTRL_MOVE_EN);
 
-    // two hot bins in every free slot, two bins hit every 100 cycles
-    stream_group[1] = 50;
-    stream_group[2] = 51;
-    stream_group[3] = 52;
-    stream_period[3] = 100;
-    stream_phase[3] = 10;
-    stream_group[5] = 53;
-    stream_period[5] = 100;
-    stream_phase[5] = 60;
-    traffic_on[1] = 1'b1;
-    traffic_on[2] = 1'b1;
-    traffic_on[3] = 1'b1;
-    traffic_on[5] = 1'b1;
-    send(0, 8'd40, random.key(), 14'd1);
-    traffic_on[0] = 1'b1;
+    // three hot bins every fourth cycle, two bins of each port every 96 cycles
+    add_stream(1, 40, 4, 1, 8);
+    add_stream(2, 41, 4, 3, 8);
+    add_stream(3, 54, 4, 2, 8);
+    for (int p = 0; p < PORTS; p++) begin
+      add_stream(p, 42 + 2 * p, 96, 10 + 8 * p, 1);
+      add_stream(p, 43 + 2 * p, 96, 58 + 6 * p, 1);
+    end
+    send(0, 8'd20, random.key(), 14'd1);
     poll_load(LINK_MARKER, 32'd1, 6000);
 
-    // four quiet bins hit once, early in the interval, with weights 30, 25, 20 and 15
-    for (int i = 0; i < 4; i++)
-      send(4, 8'(54 + i), random.key(), 14'(30 - 5 * i));
-    traffic_on[4] = 1'b1;
+    // each quiet bin is hit in two slices, its hits interleaved with those of the slice's other quiet bins
+    for (int p = 0; p < PORTS; p++) begin
+      lists[p] = new();
+      for (int i = 0; i < QUIET_BINS; i++) begin
+        hits[p][i] = 0;
+        left[p][i] = 0;
+        if (quiet_slice(i, 0) == p || quiet_slice(i, 1) == p) begin
+          hits[p][i] = 1 + (i + p) % 4;
+          left[p][i] = quiet_weight(i, p);
+        end
+      end
+      do begin
+        remaining = 0;
+        for (int i = 0; i < QUIET_BINS; i++)
+          if (hits[p][i] > 0) begin
+            index = hits[p][i] == 1 ? left[p][i] : left[p][i] / hits[p][i];
+            send(p, 8'(FIRST_QUIET_GROUP + i), random.key(), 14'(index));
+            left[p][i] -= index;
+            hits[p][i]--;
+            lists[p].insert(quiet_bin(i), quiet_weight(i, p) - left[p][i], i % 2 == 0 ? LINK_BUSY : LINK_OTHER_BUSY, 4 + i % 2);
+            remaining += hits[p][i];
+          end
+      end while (remaining > 0);
+    end
     poll_load(LINK_MARKER, 32'd0, 3000);
-    send(0, 8'd40, random.key(), 14'd1);
+    send(0, 8'd20, random.key(), 14'd1);
     poll_load(LINK_MARKER, 32'd1, 3000);
+
+    // the busy bins would become idle once their streams stop, so moves are switched off first
+    write_okay(REG_CTRL, CTRL_TIMER_EN);
+    core_cycles(200);
     for (int p = 0; p < PORTS; p++)
-      stream_group[p] = -1;
+      for (int k = 0; k < STREAMS; k++)
+        stream_group[p][k] = -1;
     wait_traffic_drained();
+
+    // expected moves from the shadow lists, as the move engine must make them
+    for (int l = 0; l < FLOW_SPARES + OTHER_SPARES; l++)
+      projected[l] = 0;
+    for (int i = 0; i < QUIET_BINS; i++)
+      member[i] = i % 2 == 0 ? LINK_BUSY : LINK_OTHER_BUSY;
+    for (int p = 0; p < PORTS; p++)
+      head[p] = 0;
+    moves = 0;
+    forever begin
+      pick = -1;
+      for (int p = 0; p < PORTS; p++)
+        if (head[p] < lists[p].size() && (pick < 0 || lists[p].entry(head[p]).weight > lists[pick].entry(head[pick]).weight))
+          pick = p;
+      if (pick < 0)
+        break;
+      entry = lists[pick].entry(head[pick]);
+      head[pick]++;
+      index = (entry.bin - 100) / 167;
+      if (member[index] != entry.member)
+        continue;
+      first = index % 2 == 0 ? 0 : FLOW_SPARES;
+      count = index % 2 == 0 ? FLOW_SPARES : OTHER_SPARES;
+      spare = first;
+      for (int l = first + 1; l < first + count; l++)
+        if (projected[l] < projected[spare])
+          spare = l;
+      sum = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (lists[p].find(entry.bin) >= 0)
+          sum += lists[p].entry(lists[p].find(entry.bin)).weight;
+      projected[spare] += sum;
+      member[index] = index % 2 == 0 ? LINK_BUSY + 1 + spare : LINK_OTHER_BUSY + 1 + spare - FLOW_SPARES;
+      moves++;
+    end
 
     read_okay(REG_MOVES, data);
     note($sformatf("MOVES %0d", data));
-    if (data != 32'd4)
-      fail($sformatf("MOVES %0d, expected the 4 quiet bins", data));
+    if (data != 32'(moves))
+      fail($sformatf("MOVES %0d, expected %0d quiet bins", data, moves));
     read_okay(REG_ABORTS, data);
     note($sformatf("ABORTS %0d", data));
-    if (data < 32'd4)
-      fail($sformatf("ABORTS %0d, expected at least one for each busy bin", data));
-    // heaviest first, each to the under link with the lowest projected load, the lower index on a tie
+    if (data < 32'(QUIET_BINS))
+      fail($sformatf("ABORTS %0d, expected at least one for each second entry of a quiet bin", data));
     exact_members = 1'b1;
-    destinations = '{LINK_BUSY, LINK_BUSY, LINK_BUSY, LINK_BUSY, LINK_FIRST_SPARE, LINK_SECOND_SPARE, LINK_SECOND_SPARE, LINK_FIRST_SPARE};
-    for (int i = 0; i < 8; i++) begin
-      read_okay(REG_MAP + 16'(4 * bin_list[i]), data);
-      if (data[5:0] != destinations[i])
-        fail($sformatf("bin %0d holds member %0d, expected %0d", bin_list[i], data[5:0], destinations[i]));
-      model.write_map(bin_list[i], int'(data[5:0]));
+    for (int i = 0; i < 15; i++) begin
+      read_okay(REG_MAP + 16'(4 * busy_bins[i]), data);
+      if (data[5:0] != (i < 14 ? LINK_BUSY : LINK_OTHER_BUSY))
+        fail($sformatf("busy bin %0d moved to member %0d", busy_bins[i], data[5:0]));
+      model.write_map(busy_bins[i], int'(data[5:0]));
     end
-
+    for (int i = 0; i < QUIET_BINS; i++) begin
+      read_okay(REG_MAP + 16'(4 * quiet_bin(i)), data);
+      if (data[5:0] != member[i])
+        fail($sformatf("quiet bin %0d holds member %0d, expected %0d", quiet_bin(i), data[5:0], member[i]));
+      model.write_map(quiet_bin(i), int'(data[5:0]));
+    end
     check_moved_results();
 
     // every port looks up every bin once more
-    for (int p = 0; p < PORTS; p++)
-      for (int i = 0; i < 8; i++)
-        send(p, 8'(50 + i), random.key(), 14'd3);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 15; i++)
+        send(p, 8'(40 + i), random.key(), 14'd3);
+      for (int i = 0; i < QUIET_BINS; i++)
+        send(p, 8'(FIRST_QUIET_GROUP + i), random.key(), 14'd3);
+    end
     start_traffic(1'b0);
     wait_script_sent();
     wait_traffic_drained();
@@ -1884,9 +2020,12 @@ module ecmp_top_tb;
     for (int p = 0; p < PORTS; p++) begin
       traffic_on[p] = 1'b0;
       random_traffic[p] = 1'b0;
-      stream_group[p] = -1;
-      stream_period[p] = 1;
-      stream_phase[p] = 0;
+      for (int k = 0; k < STREAMS; k++) begin
+        stream_group[p][k] = -1;
+        stream_period[p][k] = 1;
+        stream_phase[p][k] = 0;
+        stream_length[p][k] = 1;
+      end
       idle_slot[p] = (3 * p + 1) % 8;
       next_handle[p] = random.next();
       window_results[p] = 0;
