@@ -31,13 +31,13 @@ at the west and east edges, so that rails and straps stay inside it.
    * - Item
      - Value
    * - Cell area with scan flops
-     - 7,294 um2
+     - 8,305 um2
    * - Die
-     - 217.7 x 73.7 um (2.95 to 1)
+     - 231.1 x 80.2 um (2.88 to 1)
    * - Row area outside macros and keep-outs
-     - 11,739 um2
+     - 13,328 um2
    * - Starting utilization
-     - 62.1%
+     - 62.3%
 
 Macro row
 ~~~~~~~~~
@@ -70,24 +70,37 @@ open to signals.
      - MY, R0
      - channels 2 to 5
 
-Each pair of register files faces a channel of 10.8 um. A register file has
-144 inputs, and each input needs room for its collar multiplexer and about
-five hold buffers, with the BIST comparator beside them. This is about
-65 um2 a macro. Two macros at 62% over the 33.6 um edge need 6.2 um, and
-the keep-outs add 2 um on each side.
+Each pair of register files faces a channel of 18.36 um. A register file
+has 144 inputs, and each input needs room for its collar multiplexer and
+about five hold buffers, with the BIST comparator beside them. This is
+about 65 um2 a macro, and two macros at 62% over the 33.6 um edge need
+6.2 um of rows. The rest of the channel carries the wires of 424 pins
+down to the logic below the row, because M2 and M4 do not cross the
+macros and M5 over a macro cannot reach its pins.
 
-No row lies within 2 um of a macro's west or east edge, which keeps its pin
-edge free for access, and none within 1.08 um below it. Backs of
-neighbouring macros abut. The group table stands at least 14 um from the
-west edge, so that the rows in front of its pins are long enough to carry
-taps.
+No row lies within 3 um of a macro's west or east edge, which keeps its pin
+edge free for access, and none within 4.32 um below it, where the wires
+from the channels turn west and east. Backs of neighbouring macros abut
+exactly, because a sliver between two macros breaks the spacing of their
+obstructions. A macro whose pin ends lie within 12 nm of an M3 or M5
+track steps one site towards its channel, since the router would put its
+vias half outside the pins. The group table stands at least 14 um from
+the west edge, so that the rows in front of its pins are long enough to
+carry taps.
+
+M2 to M4 are blocked over every macro up to the north edge of the die.
+The row between the macro tops and the die edge is otherwise free on
+these layers, and the router crowds its few tracks as a path across the
+whole macro row.
 
 A cell in a channel reaches the rest of the slice only below the row,
 because M2 and M4 do not cross the macros. Global placement therefore
 fills the band of the row to at most 45%, which leaves the channels to the
-collars. Without this limit, global routing of the placed slice overflowed
-on 2,225 gcell edges, and with it on 1,075, all by one or two tracks and
-mostly below the counter macros.
+collars, and the 8.64 um of rows below the row to 45% as well. Without the
+first limit, global routing of the placed slice overflowed on 2,225 gcell
+edges, and with it on 1,075, all by one or two tracks and mostly below the
+counter macros. The causes that kept the detailed route from closing are
+in ``runs/slice_route.rst``.
 
 Regions
 ~~~~~~~
@@ -109,19 +122,19 @@ height and under the east end of the macro row.
      - Extent
    * - west
      - port registers, CRC-32, bin calculation, group table collar
-     - 399 um2
-     - 0 to 9.7 um
+     - 401 um2
+     - 0 to 9.1 um
    * - centre
      - bin map and counter collars, counter update, interval flags, move
        watch
-     - 1,817 um2
-     - 9.7 to 84.1 um
+     - 1,823 um2
+     - 9.1 to 75.4 um
    * - east
      - heavy and shadow lists, link counters, result register
-     - 4,335 um2
-     - 84.1 to 217.7 um
+     - 5,146 um2
+     - 75.4 to 231.1 um
 
-A further 743 um2 of cells that feed only ports or shared logic is shared
+A further 936 um2 of cells that feed only ports or shared logic is shared
 out between the regions in proportion.
 
 Pins
@@ -171,14 +184,18 @@ Pins
      - M5
      - middle of chain i's stripe
 
-Pins on the south edge stand at least 0.192 um apart. The south edge faces
-the band at the top.
+Pins on the south edge stand at least 0.192 um apart and at least
+0.192 um clear of the M5 strap pairs, because a pin under a strap has no
+way up on M5. The south edge faces the band at the top.
 
 Power grid
 ~~~~~~~~~~
 
 The rails are on M1 and M2. Pairs of M5 straps 0.12 um wide, 0.072 um
 apart, repeat every 5.4 um over the whole block and are its supply pins.
+At a pitch of 10.8 um the slice routed as well, but a rail then carried
+its current up to 10.8 um and the static drop reached 2.6%, against the
+slice's share of 0.5%.
 The macros' M4 supply stripes run west to east across their full width, so
 every M5 strap over a macro crosses all of them, and the macro grid only
 adds the M4 to M5 vias. The flow stops if a macro gets no via of either
@@ -188,8 +205,9 @@ Placement
 ~~~~~~~~~
 
 Every port gets a ``BUFx4`` at placement, so that the slice's timing views
-hold for the load of the top's wires. Setup is repaired with ideal clocks,
-and hold is left to the clock tree.
+hold for the load of the top's wires. An input whose first cell was a
+buffer that setup repair removed gets its port buffer after the repair.
+Setup is repaired with ideal clocks, and hold is left to the clock tree.
 
 Scan
 ~~~~
@@ -200,6 +218,48 @@ stripes of equal count, one for each chain. A chain climbs the west half of
 its stripe from the south edge and returns down the east half, so both of
 its ends lie near its pins. ``SDFHx1`` has only the inverted output, so
 every chain inverts at each flop.
+
+Clock tree
+~~~~~~~~~~
+
+The tree of ``core_clk`` is built on LVT buffers (``BUFx16f`` at the root,
+``BUFx12f`` to ``BUFx4f`` below), with clock wires estimated on M5 and
+routed on M4 and M5. Its skew is bounded to 30 ps, so that the registers
+on port paths stay within the 30 ps of the mean arrival that sign-off
+allows, and its slew at the registers is aimed at 55 ps against the limit
+of 60 ps. The macros' clock pins are taken off the clock net before the
+tree is built, because the builder would give them a tree of their own.
+Afterwards each macro gets a ``BUFx6f`` of its own, driven from the net
+above the nearest leaf buffer, which gives it about the latency of the
+registers. A macro clock pin loads 25 fF, as much as fifty flops, so the
+buffer stands next to a VDD strap, where its current has the shortest way
+along the rails.
+
+Once the tree stands, the constraints are read again, so that the port
+budgets count from the tree's mean arrival. Setup and hold are then
+repaired at the slow and fast corners together, hold with a margin of
+10 ps, because hold inside a block reads 4 to 6 ps worse in flat timing
+than alone. The stage fails if a net of the ``scan_en`` tree drives more
+than 64 loads.
+
+Routing and finish
+~~~~~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M5 and clocks on M4 and M5. Timing is
+repaired again on the global routes where it fails there, and once more on
+the extracted routes, after which the changed nets are routed again. The
+stage fails on any marker that the router leaves. Fillers of the three threshold
+voltages close the rows after routing, without decap cells, which could
+come too close to the wires. The GDS takes the cells' layouts from the
+kit's GDS files. The kit has no layout for ``fakeram7_256x32`` and
+``fakeregfile_128x64``, so these keep the pins of their LEF, and the pin
+shapes of the top cell are repeated on the drawn metal layers for the
+rule deck.
+
+The slice's LEF and its Liberty views at the slow, typical and fast
+corners are written from the routed slice, each corner in a session of
+its own and from the constraints without the port driver, with
+parasitics extracted.
 
 Top
 ---
@@ -225,14 +285,14 @@ Stack
 
 The band holds all synthesized top cells, which are kept in it by a
 placement region. Its height is the top's cell area with scan flops,
-divided by 60% and by the slice width, in whole rows (36.7 um now). The
+divided by 60% and by the slice width, in whole rows (34.56 um now). The
 channels between slices are 11.88 um and those at the west and east edges
 11.66 um, both under the limit of 12 um. The edge channels are a multiple
 of 0.432 um, so that slice pins stay on the top's M5 and M7 tracks. At
 5.94 um the channels left too little room for the repeaters of the nets
 that cross the slices on M6 and M7, and a placement with them missed setup
 by 189 ps.
-The die is 241.0 x 526.5 um.
+The die is 254.4 x 563.2 um.
 
 Pins
 ~~~~

@@ -9,6 +9,9 @@ after_scan = pdn
 after_global = scan
 after_stitch = global
 after_place = stitch
+after_cts = place
+after_route = cts
+after_final = route
 
 layout_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
 layout_source = $(if $(after_$(2)),build/$(1)/$(after_$(2))/$(1).odb,build/$(1)/synth/$(1).v)
@@ -21,7 +24,7 @@ build/$(1)/$(2)/inputs.sha256: STAGE_INPUTS = $(call layout_source,$(1),$(2)) $(
 build/$(1)/$(2)/inputs.sha256: STAGE_SETTINGS = threads=$(THREADS)
 build/$(1)/$(2)/$(1).odb: build/$(1)/$(2)/inputs.sha256
 	LEVEL=$(1) $(PNR) $(call layout_script,$(1),$(2)) >$$(@D)/$(2).log 2>&1 || { tail -n 20 $$(@D)/$(2).log; exit 1; }
-	@grep -h '^floorplan:\|^scan:\|^wns\|^tns\|^hold\|^cells\|^region' $$(@D)/$(2).log || true
+	@grep -h '^floorplan:\|^cts:\|^route:\|^final:\|^scan:\|^wns\|^tns\|^hold\|^cells\|^region' $$(@D)/$(2).log || true
 build/$(1)/$(2)/$(1).def: build/$(1)/$(2)/$(1).odb
 	@test -f $$@
 endef
@@ -30,7 +33,7 @@ endef
 # Each corner's timing view is written in a session of its own.
 SLICE_VIEWS = build/ecmp_slice/abstract/ecmp_slice.lef \
     $(foreach corner,slow typical fast,build/ecmp_slice/abstract/ecmp_slice_$(corner).lib)
-SLICE_ABSTRACT_SOURCE = place
+SLICE_ABSTRACT_SOURCE = route
 
 build/ecmp_slice/abstract/inputs.sha256: STAGE_INPUTS = build/ecmp_slice/$(SLICE_ABSTRACT_SOURCE)/ecmp_slice.odb \
     flow/ecmp_slice/abstract.tcl flow/ecmp_slice/settings.tcl $(LAYOUT_COMMON) constraints/ecmp_slice.sdc
@@ -42,20 +45,38 @@ build/ecmp_slice/abstract/ecmp_slice_typical.lib: build/ecmp_slice/abstract/inpu
 build/ecmp_slice/abstract/ecmp_slice_fast.lib: build/ecmp_slice/abstract/inputs.sha256
 	LEVEL=ecmp_slice CORNER=fast ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(PNR) flow/ecmp_slice/abstract.tcl >$(@D)/fast.log 2>&1 || { tail -n 20 $(@D)/fast.log; exit 1; }
 
-$(foreach stage,floorplan pdn scan global stitch place,$(eval $(call layout_stage,ecmp_slice,$(stage))))
+$(foreach stage,floorplan pdn scan global stitch place cts route final,$(eval $(call layout_stage,ecmp_slice,$(stage))))
 $(eval $(call layout_stage,ecmp_top,floorplan,$(SLICE_VIEWS)))
-$(foreach stage,pdn scan global stitch place,$(eval $(call layout_stage,ecmp_top,$(stage),$(SLICE_VIEWS))))
+$(foreach stage,pdn scan global stitch place cts route final,$(eval $(call layout_stage,ecmp_top,$(stage),$(SLICE_VIEWS))))
+
+# GDS
+# The kit has no layout for the fakeram and fakeregfile macros, so their
+# cells stay as the LEF draws them. The top takes in the slice's own GDS.
+GDS_ALLOW_EMPTY = fake.*
+GDS_WRITER = python3
+
+build/ecmp_slice/final/ecmp_slice.gds: build/ecmp_slice/final/ecmp_slice.def flow/common/gds.py
+	LEVEL=ecmp_slice GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(GDS_WRITER) flow/common/gds.py $< $@ >$(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+build/ecmp_top/final/ecmp_top.gds: build/ecmp_top/final/ecmp_top.def flow/common/gds.py build/ecmp_slice/final/ecmp_slice.gds
+	LEVEL=ecmp_top GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(GDS_WRITER) flow/common/gds.py $< $@ ecmp_slice >$(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
 
 # pictures
 build/%.png: build/%.def flow/common/picture.tcl
 	LEVEL=$(word 1,$(subst /, ,$*)) STAGE=$(word 2,$(subst /, ,$*)) $(VIEWER) flow/common/picture.tcl >$(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
 
-.PHONY: floorplan-slice place-slice abstract-slice floorplan-top place-top pictures run-pictures check-floorplan
+.PHONY: floorplan-slice place-slice cts-slice route-slice final-slice abstract-slice \
+    floorplan-top place-top cts-top route-top final-top pictures run-pictures check-floorplan
 floorplan-slice: build/ecmp_slice/floorplan/ecmp_slice.def
 place-slice: build/ecmp_slice/place/ecmp_slice.def
+cts-slice: build/ecmp_slice/cts/ecmp_slice.def
+route-slice: build/ecmp_slice/route/ecmp_slice.def
+final-slice: build/ecmp_slice/final/ecmp_slice.gds
 abstract-slice: $(SLICE_VIEWS)
 floorplan-top: build/ecmp_top/floorplan/ecmp_top.def
 place-top: build/ecmp_top/place/ecmp_top.def
+cts-top: build/ecmp_top/cts/ecmp_top.def
+route-top: build/ecmp_top/route/ecmp_top.def
+final-top: build/ecmp_top/final/ecmp_top.gds
 pictures: build/ecmp_slice/place/ecmp_slice.png build/ecmp_top/place/ecmp_top.png
 
 # small pictures for the run records

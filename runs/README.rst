@@ -2,15 +2,16 @@ Runs
 ====
 
 Each row is a run that decided something. Times are in ps at the slow
-corner (SS, 0.63 V, 100 C) with ideal clocks, 22 ps of setup uncertainty,
-5% on-chip variation, scan flops and clock gates in. No run has reached
-the clock tree yet, so hold is with ideal clocks, and no run has been
-detail-routed, so there is no DRC count. The records give the paths and
-the cause.
+corner (SS, 0.63 V, 100 C), with 22 ps of setup uncertainty, 5% on-chip
+variation, scan flops and clock gates in. Up to placement the clocks are
+ideal. From the clock tree on they are propagated, hold is the worse of the
+slow and fast corners, and routed figures are on extracted wires. Markers
+are those that the router leaves after detailed routing. The records give
+the paths and the cause.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 10 9 9 9 12 19
+   :widths: 20 8 10 8 8 8 10 8 20
 
    * - Run
      - Level
@@ -19,6 +20,7 @@ the cause.
      - TNS
      - Hold
      - Overflow
+     - Markers
      - Area (um2)
    * - :doc:`k_from_synthesis`
      - slice
@@ -75,6 +77,7 @@ the cause.
      - 0
      - +25.9
      - not run
+     -
      - die 17,680, cells 8,644
    * - :doc:`trial_placement` top
      - top
@@ -83,4 +86,41 @@ the cause.
      - 0
      - +26.5
      - not run
+     -
      - die 137,651, band cells 5,457
+   * - :doc:`slice_route` (before)
+     - slice
+     - detailed route
+     -
+     -
+     -
+     - 0 edges, 16% of the die over 100%
+     - 3,743
+     - die 17,680
+   * - :doc:`slice_route` (after)
+     - slice
+     - detailed route
+     - +4.7
+     - 0
+     - +12.7
+     - 0 edges
+     - 0
+     - die 18,533, cells 8,957
+   * - :doc:`top_route` (exact slices)
+     - top
+     - clock tree
+     - -94.2
+     - -26,087
+     - +10.0
+     -
+     - pin access
+     - die 143,309
+   * - :doc:`slice_signoff`
+     - slice
+     - sign-off
+     - +21.7
+     - 0
+     - +8.8
+     -
+     - 0
+     - die 18,533

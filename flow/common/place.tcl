@@ -23,6 +23,11 @@ estimate_parasitics -placement
 set before [expr {[sta::worst_slack_cmd max] * 1e12}]
 set before_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 repair_timing -setup
+
+# Repair can take out a buffer that stood at an input before the ports
+# were buffered, which leaves the input on logic. Such inputs get their
+# buffer here. Outputs keep theirs, and would get a second one.
+buffer_ports -inputs -buffer_cell $port_buffer
 detailed_placement
 check_placement -verbose
 save_stage place

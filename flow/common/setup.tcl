@@ -5,9 +5,13 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 source $flow_dir/$level/settings.tcl
 
-# corner
+# corners
+# A stage that repairs hold names its corners before it sources this file.
+# Every other session times one corner, the slow one unless CORNER says.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+if {![info exists corners]} {
+    set corners [list $corner]
+}
 
 # physical views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -24,16 +28,23 @@ foreach block $blocks {
 # timing views
 set lib_dir $platform/lib/NLDM
 set families {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
-foreach vt {RVT LVT SLVT} {
-    dict for {family release} $families {
-        read_liberty $lib_dir/asap7sc7p5t_${family}_${vt}_${corner_tag}_nldm_$release
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner_name $corners {
+    set corner_tag [dict get {slow SS typical TT fast FF} $corner_name]
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        dict for {family release} $families {
+            read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${family}_${vt}_${corner_tag}_nldm_$release
+        }
     }
-}
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
-}
-foreach block $blocks {
-    read_liberty build/$block/abstract/${block}_$corner.lib
+    foreach macro $macro_masters {
+        read_liberty {*}$corner_option $lib_dir/$macro.lib
+    }
+    foreach block $blocks {
+        read_liberty {*}$corner_option build/$block/abstract/${block}_$corner_name.lib
+    }
 }
 
 proc stage_dir {stage} {
@@ -61,6 +72,15 @@ proc read_tool_settings {} {
     }
 }
 
+# Options that only the installed router knows are kept with its other
+# settings, and a stage adds them to the plain command.
+proc tool_options {command} {
+    if {[info exists ::tool_options] && [dict exists $::tool_options $command]} {
+        return [dict get $::tool_options $command]
+    }
+    return {}
+}
+
 proc read_timing_constraints {} {
     read_sdc [file normalize constraints/$::level.sdc]
     source $::platform/setRC.tcl
@@ -71,6 +91,10 @@ proc read_timing_constraints {} {
         foreach {layer resistance capacitance} $::layer_rc {
             set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
         }
+    }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_wire_rc -clock -layer $::clock_layer
+        set_propagated_clock [all_clocks]
     }
 }
 

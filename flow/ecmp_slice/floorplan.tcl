@@ -108,10 +108,15 @@ foreach item $macro_row {
     set master [$inst getMaster]
     set macro_width [expr {[$master getWidth] / double($dbu)}]
     set macro_height [expr {[$master getHeight] / double($dbu)}]
+    # Backs abut exactly, since a sliver between two macros breaks the
+    # spacing of their obstructions. Only a macro behind a channel is put
+    # on the site grid.
     if {$orient eq "R0" && [llength $offsets] > 0} {
         set x [expr {$x + $channel}]
     }
-    set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+    if {$orient eq "R0"} {
+        set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+    }
     lappend offsets [list $x $macro_width $macro_height]
     set x [expr {$x + $macro_width}]
 }
@@ -177,13 +182,46 @@ if {$row_start + $row_length > $width || $west_edge > $east_edge} {
 set region_boxes [list west 0 0 $west_edge $height centre $west_edge 0 $east_edge $height east $east_edge 0 $width $height]
 
 # macros
+# A vertical track that runs within 12 nm of the outer end of the macro
+# pins puts the router's vias half outside them, which left over a hundred
+# markers on one macro edge. Such a macro steps one site towards its
+# channel, which leaves a gap of a site at its back.
+proc near_track {edge} {
+    foreach {offset pitch} {0.009 0.036 0.012 0.048} {
+        set gap [expr {fmod($edge - $offset + 100 * $pitch, $pitch)}]
+        if {$gap < 0.012 || $pitch - $gap < 0.012} {
+            return 1
+        }
+    }
+    return 0
+}
+
 foreach item $macro_row offset $offsets {
     lassign $item inst orient
     lassign $offset left macro_width macro_height
     set x [expr {$row_start + $left}]
+    set step [expr {$orient eq "MY" ? $site_width : -$site_width}]
+    for {set tries 0} {$tries < 4} {incr tries} {
+        set edge [expr {$orient eq "MY" ? $x + $macro_width : $x}]
+        if {![near_track $edge]} {
+            break
+        }
+        set x [expr {$x + $step}]
+    }
     set y [expr {$core_top - $macro_height}]
     place_macro -macro_name [$inst getName] -location "$x $y" -orientation $orient -exact
     $inst setPlacementStatus FIRM
+}
+# The strip between the macros and the north edge of the die would give
+# the router a few tracks west to east across the macro row, which it
+# crowds, so they are blocked over every macro.
+set tech [[ord::get_db] getTech]
+foreach item $macro_row {
+    set box [[lindex $item 0] getBBox]
+    foreach layer {M2 M3 M4} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [$box xMin] [$box yMax] [$box xMax] [expr {round($height * $dbu)}]
+    }
 }
 puts [format "floorplan: die %.3f x %.3f um, macro row %.3f to %.3f um" $width $height $row_start [expr {$row_start + $row_length}]]
 puts [format "floorplan: regions west 0 to %.3f, centre to %.3f, east to %.3f um" $west_edge $east_edge $width]
@@ -193,6 +231,10 @@ puts [format "floorplan: regions west 0 to %.3f, centre to %.3f, east to %.3f um
 # placement fills the band of the row to no more than channel_density.
 set row_bottom [expr {$core_top - 33.6 - $macro_halo_y}]
 set density_limits [list $row_start $row_bottom [expr {$row_start + $row_length}] $core_top $channel_density]
+
+# Every wire that leaves a channel turns west or east in the rows just
+# below the macro row, so these are filled more thinly too.
+lappend density_limits $row_start [expr {$row_bottom - $mouth_height}] [expr {$row_start + $row_length}] $row_bottom $mouth_density
 
 # keep-outs and taps
 tapcell -distance $tap_distance \
@@ -226,27 +268,48 @@ proc port_bits {patterns} {
     return [lsort -dictionary $bits]
 }
 
+# A pin under an M5 strap has no way up, so pins on the south edge keep
+# clear of the strap pairs that the power grid will lay.
+proc clear_of_straps {x} {
+    set pair [expr {2 * $::strap_width + $::strap_spacing + 2 * $::strap_clearance}]
+    set window_start [expr {4 * $::site_width + $::strap_offset - $::strap_clearance}]
+    set phase [expr {fmod($x - $window_start, $::strap_pitch)}]
+    if {$phase < 0} {
+        set phase [expr {$phase + $::strap_pitch}]
+    }
+    if {$phase < $pair} {
+        set x [expr {$x + $pair - $phase}]
+    }
+    return $x
+}
+
 proc spread_pins {names layer side from to} {
     set count [llength $names]
     set step [expr {($to - $from) / $count}]
     set index 0
+    set cursor $from
     foreach name $names {
         set along [expr {$from + ($index + 0.5) * $step}]
         switch $side {
             west  { set location "$::pin_depth [on_track $along 0.012 0.048]" }
             east  { set location "[expr {$::width - $::pin_depth}] [on_track $along 0.012 0.048]" }
-            south { set location "[on_track $along 0.012 0.048] $::pin_depth" }
+            south {
+                set along [on_track [clear_of_straps [expr {max($along, $cursor)}]] 0.012 0.048]
+                set cursor [expr {$along + $::south_pin_pitch}]
+                set location "$along $::pin_depth"
+            }
         }
         set size [expr {$side eq "south" ? "0.024 0.084" : "0.084 0.024"}]
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
         incr index
     }
+    return $cursor
 }
 
 spread_pins [port_bits {west_valid west_desc*}] M4 west 1.0 [expr {$height - 1.0}]
 spread_pins [port_bits {east_valid east_result*}] M4 east 1.0 [expr {$height - 1.0}]
 
-place_pin -pin_name core_clk -layer M5 -location "[on_track [expr {$width / 2}] 0.012 0.048] $pin_depth" -pin_size {0.024 0.084}
+place_pin -pin_name core_clk -layer M5 -location "[on_track [clear_of_straps [expr {$width / 2}]] 0.012 0.048] $pin_depth" -pin_size {0.024 0.084}
 
 # Scan pins stand at the middle of the stripe that each chain covers.
 set chains [lindex [dict get $scan_groups core_clk] 0]
@@ -267,8 +330,7 @@ foreach {anchor patterns} $south_pins {
     set names [lsearch -all -inline -not [port_bits $patterns] core_clk]
     set span [expr {[llength $names] * $south_pin_pitch}]
     set from [expr {max($next_free, [dict get $anchors $anchor] - $span / 2)}]
-    spread_pins $names M5 south $from [expr {$from + $span}]
-    set next_free [expr {$from + $span + $south_pin_pitch}]
+    set next_free [spread_pins $names M5 south $from [expr {$from + $span}]]
 }
 
 save_stage floorplan

@@ -8,10 +8,12 @@ set aspect 3.0
 set site asap7sc7p5t
 set min_layer M2
 set max_layer M5
-set pin_keepout 2.0
-set macro_halo_y 1.08
-set channel 10.8
+set pin_keepout 3.0
+set macro_halo_y 4.32
+set channel 18.36
 set channel_density 45
+set mouth_height 8.64
+set mouth_density 45
 set tap_distance 20
 set group_table {u_group_collar.*}
 set bin_map {g_map*}
@@ -37,9 +39,12 @@ set south_pin_pitch 0.192
 
 # power grid
 set rail_width 0.018
+set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
+set strap_offset 1.0
+set strap_clearance 0.192
 
 # scan
 set scan_groups {core_clk {8 0}}
@@ -47,3 +52,27 @@ set scan_groups {core_clk {8 0}}
 # placement
 set port_buffer BUFx4_ASAP7_75t_R
 set place_density 0.68
+
+# clock tree and repair
+# Clock wires are estimated on M5, which has a third of the resistance
+# that the platform assumes for clocks. The hold margin covers the 4 to
+# 6 ps by which hold inside a block reads worse in flat timing.
+set clock_ports {core_clk}
+set clock_layer M5
+set clock_min_layer M4
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set setup_margin 5
+set hold_margin 10
+set scan_enable_fanout 64
+
+# finish
+# Plain fillers only, because decap cells placed after routing can come
+# too close to the wires. Each threshold voltage needs fillers of its own
+# to close the implant between its cells.
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -26,6 +26,7 @@ set south_pins {fabric_clk fabric_rst_n ahb_*}
 # them because the platform leaves it out, which stops the drop analysis.
 set layer_rc {M8 8.4e-3 0.14 M9 8.9e-3 0.14}
 set rail_width 0.018
+set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 10.8
@@ -50,3 +51,23 @@ set chain_end_excludes {*u_sync*.meta*}
 # placement
 set port_buffer BUFx4_ASAP7_75t_R
 set place_density 0.65
+
+# clock tree and repair
+# The tree counts each slice's insertion delay from its timing view, so
+# the slices' registers and the band's are balanced.
+set clock_ports {core_clk fabric_clk}
+set clock_layer M5
+set clock_min_layer M4
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set macro_clock_pins {}
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set setup_margin 5
+set hold_margin 10
+set scan_enable_fanout 64
+
+# finish
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -1,0 +1,29 @@
+source [file dirname [info script]]/setup.tcl
+read_stage route
+set block [ord::get_db_block]
+set reports [stage_dir final]
+file mkdir $reports
+
+# fill and supplies
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+save_stage final
+
+# Nothing may be left unplaced or off a supply.
+set unplaced 0
+set unpowered 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+    foreach pin [$inst getITerms] {
+        if {[$pin getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+            incr unpowered
+        }
+    }
+}
+puts "final: $unplaced cells unplaced, $unpowered supply pins open"
+if {$unplaced || $unpowered} {
+    error "cells unplaced or supply pins open"
+}
