@@ -101,6 +101,11 @@ model = ["sim/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["west_desc[158]", "west_desc[159]", "scan_mode"]
+reason = "the descriptor's spare bits are ignored by the specification, and scan_mode is part of the partition's test interface but selects nothing inside the slice, whose clock gates and scan muxes take scan_en"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
