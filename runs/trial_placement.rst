@@ -65,6 +65,9 @@ Global routing was not run on these databases. On the K = 56 slice a trial
 global route overflowed 1,075 gcell edges by one or two tracks, mostly
 below the counter macros, and that remains to be checked at K = 72.
 
+The pictures below are those of the current flow (runs/slice_route.rst),
+whose floorplan has wider channels than this run's.
+
 .. image:: ecmp_slice_place.png
 
 .. image:: ecmp_top_place.png
