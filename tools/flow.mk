@@ -3,6 +3,8 @@ THREADS ?= 4
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
+# the layout tool with a thread count of its own, for a level's stages
+pnr = laypnr -threads $(1) -no_init -no_splash -exit
 SIM = poppy sim
 EQUIV = eqcheck
 
