@@ -3,6 +3,12 @@ PNR_HOOKS ?= tools/layout_hooks.tcl
 export PNR_HOOKS
 LAYOUT_COMMON = flow/common/setup.tcl $(PNR_HOOKS)
 
+# Thread count of each level's layout runs. Results follow it, so it is
+# part of every stage's inputs; a level keeps its own, so that running the
+# top with more threads leaves the slice's stages as they are.
+THREADS_ecmp_slice ?= 4
+THREADS_ecmp_top ?= 8
+
 # stage order
 after_pdn = floorplan
 after_scan = pdn
@@ -21,9 +27,9 @@ layout_source = $(if $(after_$(2)),build/$(1)/$(after_$(2))/$(1).odb,build/$(1)/
 define layout_stage
 build/$(1)/$(2)/inputs.sha256: STAGE_INPUTS = $(call layout_source,$(1),$(2)) $(call layout_script,$(1),$(2)) \
     flow/$(1)/settings.tcl $(LAYOUT_COMMON) constraints/$(1).sdc $(3)
-build/$(1)/$(2)/inputs.sha256: STAGE_SETTINGS = threads=$(THREADS)
+build/$(1)/$(2)/inputs.sha256: STAGE_SETTINGS = threads=$(THREADS_$(1))
 build/$(1)/$(2)/$(1).odb: build/$(1)/$(2)/inputs.sha256
-	LEVEL=$(1) $(PNR) $(call layout_script,$(1),$(2)) >$$(@D)/$(2).log 2>&1 || { tail -n 20 $$(@D)/$(2).log; exit 1; }
+	LEVEL=$(1) $(call pnr,$(THREADS_$(1))) $(call layout_script,$(1),$(2)) >$$(@D)/$(2).log 2>&1 || { tail -n 20 $$(@D)/$(2).log; exit 1; }
 	@grep -h '^floorplan:\|^cts:\|^route:\|^final:\|^scan:\|^wns\|^tns\|^hold\|^cells\|^region' $$(@D)/$(2).log || true
 build/$(1)/$(2)/$(1).def: build/$(1)/$(2)/$(1).odb
 	@test -f $$@
@@ -37,13 +43,13 @@ SLICE_ABSTRACT_SOURCE = route
 
 build/ecmp_slice/abstract/inputs.sha256: STAGE_INPUTS = build/ecmp_slice/$(SLICE_ABSTRACT_SOURCE)/ecmp_slice.odb \
     flow/ecmp_slice/abstract.tcl flow/ecmp_slice/settings.tcl $(LAYOUT_COMMON) constraints/ecmp_slice.sdc
-build/ecmp_slice/abstract/inputs.sha256: STAGE_SETTINGS = threads=$(THREADS) source=$(SLICE_ABSTRACT_SOURCE)
+build/ecmp_slice/abstract/inputs.sha256: STAGE_SETTINGS = threads=$(THREADS_ecmp_slice) source=$(SLICE_ABSTRACT_SOURCE)
 build/ecmp_slice/abstract/ecmp_slice.lef build/ecmp_slice/abstract/ecmp_slice_slow.lib &: build/ecmp_slice/abstract/inputs.sha256
-	LEVEL=ecmp_slice CORNER=slow ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(PNR) flow/ecmp_slice/abstract.tcl >$(@D)/slow.log 2>&1 || { tail -n 20 $(@D)/slow.log; exit 1; }
+	LEVEL=ecmp_slice CORNER=slow ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(call pnr,$(THREADS_ecmp_slice)) flow/ecmp_slice/abstract.tcl >$(@D)/slow.log 2>&1 || { tail -n 20 $(@D)/slow.log; exit 1; }
 build/ecmp_slice/abstract/ecmp_slice_typical.lib: build/ecmp_slice/abstract/inputs.sha256
-	LEVEL=ecmp_slice CORNER=typical ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(PNR) flow/ecmp_slice/abstract.tcl >$(@D)/typical.log 2>&1 || { tail -n 20 $(@D)/typical.log; exit 1; }
+	LEVEL=ecmp_slice CORNER=typical ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(call pnr,$(THREADS_ecmp_slice)) flow/ecmp_slice/abstract.tcl >$(@D)/typical.log 2>&1 || { tail -n 20 $(@D)/typical.log; exit 1; }
 build/ecmp_slice/abstract/ecmp_slice_fast.lib: build/ecmp_slice/abstract/inputs.sha256
-	LEVEL=ecmp_slice CORNER=fast ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(PNR) flow/ecmp_slice/abstract.tcl >$(@D)/fast.log 2>&1 || { tail -n 20 $(@D)/fast.log; exit 1; }
+	LEVEL=ecmp_slice CORNER=fast ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(call pnr,$(THREADS_ecmp_slice)) flow/ecmp_slice/abstract.tcl >$(@D)/fast.log 2>&1 || { tail -n 20 $(@D)/fast.log; exit 1; }
 
 $(foreach stage,floorplan pdn scan global stitch place cts route final,$(eval $(call layout_stage,ecmp_slice,$(stage))))
 $(eval $(call layout_stage,ecmp_top,floorplan,$(SLICE_VIEWS)))
@@ -91,7 +97,7 @@ check-floorplan: build/ecmp_slice/place/ecmp_slice.def build/ecmp_top/place/ecmp
 
 # drop of the top grid alone, with the slices at their planned power
 build/ecmp_top/pdn/ir.log: build/ecmp_top/pdn/ecmp_top.odb flow/ecmp_top/ir.tcl flow/ecmp_top/settings.tcl
-	LEVEL=ecmp_top $(PNR) flow/ecmp_top/ir.tcl >$@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }
+	LEVEL=ecmp_top $(call pnr,$(THREADS_ecmp_top)) flow/ecmp_top/ir.tcl >$@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }
 	@mv $@.tmp $@
 	@grep -h '^Net \|Percentage drop' $@
 

@@ -31,34 +31,65 @@ set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 
 # die
 # The band between u_slice2 and u_slice3 holds the top logic at the
-# starting utilization over the width of the slices. Channels are whole
-# rows, and the slices' x keeps their vertical pins on the top's M5 and M7
-# tracks.
+# starting utilization over the width of the slices. Channels are at
+# least the set width, and the slices' x keeps their vertical pins on the
+# top's M5 and M7 tracks.
 set channel [expr {floor($slice_channel / $row_height) * $row_height}]
 set margin [expr {floor($edge_channel / 0.432) * 0.432}]
 set width [expr {$slice_width + 2 * $margin}]
 set band [expr {ceil($cell_area / $utilization / $slice_width / $row_height) * $row_height}]
-set height [expr {6 * $slice_height + 4 * $channel + $band}]
+
+# slices south to north
+# u_slice3 to u_slice5 are mirrored about the x axis, so every slice's
+# band-facing edge, where its pins are, faces the band. Each slice goes to
+# the lowest y at or above its place that puts its M4 pins, which stand on
+# the slice's own tracks, on the top's M4 tracks: y a multiple of the
+# pitch for R0, and y plus the height 0.024 um above one for MX. Die
+# coordinates are handled in database units, so the grid is exact.
+set m4_pitch [expr {round(0.048 * $dbu)}]
+set m4_half [expr {round(0.024 * $dbu)}]
+set height_dbu [$slice_master getHeight]
+proc on_m4_grid {y orient} {
+    global m4_pitch m4_half height_dbu
+    if {$orient eq "MX"} {
+        set shift [expr {$height_dbu - $m4_half}]
+    } else {
+        set shift 0
+    }
+    return [expr {(($y + $shift + $m4_pitch - 1) / $m4_pitch) * $m4_pitch - $shift}]
+}
+set positions {}
+set y 0
+foreach {orient name} [lreverse $slice_orient] {
+    set y [on_m4_grid $y $orient]
+    dict set positions $name [list $y $orient]
+    set y [expr {$y + $height_dbu}]
+    if {$name eq "u_slice3"} {
+        set band_bottom_dbu $y
+        set y [expr {$y + round($band * $dbu)}]
+    } else {
+        set y [expr {$y + round($channel * $dbu)}]
+    }
+}
+set band_top_dbu [lindex [dict get $positions u_slice2] 0]
+# The die takes whole rows, as the floorplan would round it down.
+set row_dbu [expr {round($row_height * $dbu)}]
+set top_dbu [expr {[lindex [dict get $positions u_slice0] 0] + $height_dbu}]
+set height [expr {(($top_dbu + $row_dbu - 1) / $row_dbu) * $row_dbu / double($dbu)}]
 initialize_floorplan -site $site -die_area "0 0 $width $height" -core_area "0 0 $width $height"
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
-# slices north to south
-# u_slice3 to u_slice5 are mirrored about the x axis, so every slice's
-# band-facing edge, where its pins are, faces the band.
-set y $height
-foreach {name orient} $slice_orient {
-    set y [expr {$y - $slice_height}]
-    place_macro -macro_name $name -location "$margin $y" -orientation $orient -exact
+dict for {name position} $positions {
+    lassign $position y orient
+    place_macro -macro_name $name -location "$margin [expr {$y / double($dbu)}]" -orientation $orient -exact
     [dict get $slices $name] setPlacementStatus FIRM
-    if {$name eq "u_slice2"} {
-        set band_top $y
-        set y [expr {$y - $band}]
-        set band_bottom $y
-    } else {
-        set y [expr {$y - $channel}]
-    }
 }
+
+# The band is the whole rows between the two slices' halos.
+set halo_dbu [expr {round($slice_halo * $dbu)}]
+set band_bottom [expr {(($band_bottom_dbu + $halo_dbu + $row_dbu - 1) / $row_dbu) * $row_dbu / double($dbu)}]
+set band_top [expr {(($band_top_dbu - $halo_dbu) / $row_dbu) * $row_dbu / double($dbu)}]
 puts [format "floorplan: die %.3f x %.3f um, band %.3f to %.3f um, channels %.3f and %.3f um" \
     $width $height $band_bottom $band_top $channel $margin]
 
