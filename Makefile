@@ -10,6 +10,7 @@ include tools/flow.mk
 -include flow/layout.mk
 include model/model.mk
 include checks/checks.mk
+include tools/equiv_final.mk
 
 synth-slice: build/ecmp_slice/synth/ecmp_slice.v
 synth-top: build/ecmp_top/synth/ecmp_top.v
