@@ -29,6 +29,46 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $macro_clocks] macros taken off the clock nets"
 
+# limits at a level with blocks
+# There repair_design buffers the long nets across the blocks again, in
+# chains of small cells that miss setup by 800 ps, and makes the tree
+# later by over 100 ps. It is let loose only on the nets that break a
+# limit, with every other net held.
+proc repair_violators {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set nets {}
+    foreach line [split $text \n] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {![llength $pin]} {
+            set pin [get_ports -quiet [lindex $line 0]]
+        }
+        if {[llength $pin]} {
+            lappend nets [get_full_name [get_nets -of_objects $pin]]
+        }
+    }
+    set nets [lsort -unique $nets]
+    if {![llength $nets]} {
+        return
+    }
+    set held [get_nets [lmap net [get_nets *] {
+        expr {[get_full_name $net] in $nets ? [continue] : [get_full_name $net]}
+    }]]
+    set_dont_touch $held
+    repair_design
+    unset_dont_touch $held
+    puts "cts: limits repaired on [llength $nets] nets"
+}
+
+set has_blocks [expr {[llength $blocks] > 0}]
+if {$has_blocks} {
+    estimate_parasitics -placement
+    repair_violators
+    detailed_placement
+}
+
 # clock tree
 set_wire_rc -clock -layer $clock_layer
 estimate_parasitics -placement
@@ -151,10 +191,243 @@ read_timing_constraints
 estimate_parasitics -placement
 report_clock_latency -digits 1 > $reports/latency_before_repair.rpt
 
+# blocks onto the registers' time
+# The tree builder leaves each slice's clock pin off the top's registers
+# by up to 120 ps once the slice's own insertion delay is counted, and
+# mostly early. A chain of clock buffers at each early block's clock pin
+# brings its registers to the mean arrival of the top's registers at the
+# slow corner. The insertion delay is the slow view's max_clock_tree_path
+# at a clock slew of 30 ps.
+proc block_insertion {master} {
+    set file [open build/$master/abstract/${master}_slow.lib]
+    set text [read $file]
+    close $file
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*.\s*values\("([^"]*)"\)} $text -> template values]} {
+        error "no max_clock_tree_path in the slow view of $master"
+    }
+    set start [string first "lu_table_template($template)" $text]
+    if {$start < 0 || ![regexp -start $start {index_1\("([^"]*)"\)} $text -> slews]} {
+        error "no template $template in the slow view of $master"
+    }
+    set slews [split $slews ,]
+    set values [split $values ,]
+    set slew 30.0
+    for {set index 1} {$index < [llength $slews] - 1 && [lindex $slews $index] < $slew} {incr index} {}
+    set slew_low [lindex $slews [expr {$index - 1}]]
+    set slew_high [lindex $slews $index]
+    set value_low [lindex $values [expr {$index - 1}]]
+    set value_high [lindex $values $index]
+    return [expr {$value_low + ($value_high - $value_low) * ($slew - $slew_low) / ($slew_high - $slew_low)}]
+}
+
+# arrival at a pin at the slow corner, midway between early and late as
+# the registers' mean is taken
+proc slow_arrival {pin clock} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no rising arrival of $clock at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+set block_pins {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $blocks} {
+        foreach clock $clock_ports {
+            set pin [$inst findITerm $clock]
+            if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+                lappend block_pins [$inst getName]/$clock $master $clock
+            }
+        }
+    }
+}
+# repeaters on the straight way from a point to a load pin, one for each
+# span of wire; the last one stands nearest the point
+proc repeat_along {pins from_x from_y to_x to_y cell name} {
+    global dbu clock_feed_span
+    set span [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+    set count [expr {max(0, int(ceil($span / $clock_feed_span)) - 1)}]
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set share [expr {$index / double($count + 1)}]
+        set x [expr {($from_x + ($to_x - $from_x) * $share) / double($dbu)}]
+        set y [expr {($from_y + ($to_y - $from_y) * $share) / double($dbu)}]
+        set repeater [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+            -buffer_name $name -net_name $name]
+        set pins [list [get_pins [get_full_name $repeater]/A]]
+    }
+    return $count
+}
+
+# A net left without loads, and the buffers that drove only it, go.
+proc remove_unloaded {net} {
+    global block
+    while {$net ne "NULL"} {
+        set loads 0
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads || [llength [$net getBTerms]]} {
+            return
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return
+        }
+        set inst [$driver getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+            return
+        }
+        set above [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $above
+    }
+}
+
+# A block whose clock pin the tree reaches too late is hung from the
+# clock port's own net instead, by a buffer at its pin and repeaters on
+# the way there, and is then delayed to its time like the others.
+# The port drives one strong buffer, so that the repeaters hung on it do
+# not slow the whole tree.
+proc clock_spine {clock} {
+    global block clock_root_buffer
+    if {[info exists ::spines($clock)]} {
+        return $::spines($clock)
+    }
+    set bterm [$block findBTerm $clock]
+    set location [centre [[lindex [$bterm getBPins] 0] getBBox]]
+    set buffer [insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [[$bterm getNet] getName]] \
+        -location [lmap value $location {expr {$value / double($::dbu)}}] -buffer_name ${clock}_spine -net_name ${clock}_spine]
+    set ::spines($clock) [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+    return $::spines($clock)
+}
+
+proc tap_earlier {pin_name clock target} {
+    global block block_clock_buffer clock_feed_buffer
+    lassign [split $pin_name /] inst_name pin_term
+    set iterm [[$block findInst $inst_name] findITerm $pin_term]
+    set tap [clock_spine $clock]
+    set old [$iterm getNet]
+    if {$tap eq $old} {
+        return 0
+    }
+    $iterm disconnect
+    remove_unloaded $old
+    set driver [$tap getFirstOutput]
+    if {$driver eq "NULL"} {
+        set from [centre [[lindex [[lindex [$tap getBTerms] 0] getBPins] 0] getBBox]]
+    } else {
+        set from [centre [[$driver getInst] getBBox]]
+    }
+    set to [centre [$iterm getBBox]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $block_clock_buffer] ${inst_name}_clock_tap]
+    set net [odb::dbNet_create $block ${inst_name}_clock_tap]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation {*}$to
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set repeaters [repeat_along [list [get_pins [$buffer getName]/A]] {*}$from {*}$to $clock_feed_buffer ${inst_name}_clock_feed]
+    puts "cts: $pin_name hung from [$tap getName] with $repeaters repeaters"
+    return 1
+}
+
+proc align_blocks {block_pins} {
+    global block block_clock_buffer dbu
+    set moved 0
+    foreach {pin_name master clock} $block_pins {
+        set target [expr {[mean_clock_arrival $clock slow] - [block_insertion $master] + $::block_clock_offset}]
+        if {[slow_arrival [get_pins $pin_name] $clock] > $target + 10.0} {
+            incr moved [tap_earlier $pin_name $clock $target]
+        }
+    }
+    if {$moved} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    foreach {pin_name master clock} $block_pins {
+        set insertion [block_insertion $master]
+        set target [expr {[mean_clock_arrival $clock slow] - $insertion + $::block_clock_offset}]
+        set pin [get_pins $pin_name]
+        set arrival [slow_arrival $pin $clock]
+        set first $arrival
+        set added 0
+        set step ""
+        while {$target - $arrival > ($step eq "" ? 10.0 : $step / 2)} {
+            set location [centre [[[$block findInst [file dirname $pin_name]] findITerm $clock] getBBox]]
+            set location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+            insert_buffer -buffer_cell $block_clock_buffer -load_pins $pin -location $location \
+                -buffer_name block_clock_delay -net_name block_clock_delay
+            estimate_parasitics -placement
+            set before $arrival
+            set arrival [slow_arrival $pin $clock]
+            set step [expr {$arrival - $before}]
+            incr added
+            if {$step <= 0 || $added > 40} {
+                error "the chain at $pin_name does not delay its clock"
+            }
+        }
+        puts [format "cts: %s from %.1f to %.1f ps with %d buffers, aim %.1f ps (insertion %.1f ps)" \
+            $pin_name $first $arrival $added $target $insertion]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    read_timing_constraints
+    estimate_parasitics -placement
+}
+
+# clock ports far from their trees
+# A clock pin at the die's edge can stand far from the root of its tree,
+# beyond what one wire carries within the slew limit. Repeaters go along
+# the straight way between them, and legalizing moves those over a block
+# into the nearest rows.
+if {[info exists clock_feed_span]} {
+    foreach clock $clock_ports {
+        set bterm [$block findBTerm $clock]
+        set net [$bterm getNet]
+        set loads [$net getITerms]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set load [lindex $loads 0]
+        lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] port_x port_y
+        lassign [centre [$load getBBox]] load_x load_y
+        set span [expr {(abs($load_x - $port_x) + abs($load_y - $port_y)) / double($dbu)}]
+        set pins [list [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+        set count [repeat_along $pins $port_x $port_y $load_x $load_y $clock_feed_buffer ${clock}_feed]
+        if {$count > 0} {
+            puts [format "cts: %s runs %.1f um to its tree, %d repeaters" $clock $span $count]
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+if {[llength $block_pins]} {
+    align_blocks $block_pins
+    report_clock_latency -digits 1 > $reports/latency_blocks_aligned.rpt
+}
+
 # repair at both corners
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+# Setup repair may change the tree, which would undo the blocks' timing,
+# so with blocks it leaves the tree as it stands.
+if {$has_blocks} {
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+} else {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
+if {$has_blocks} {
+    repair_violators
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
