@@ -4,9 +4,10 @@ check_stage = $(if $(wildcard build/$(1)/final/$(1).odb),final,place)
 longest_chain = $$(awk '{ if ($$6 > n) n = $$6 } END { print n + 0 }' $(1))
 
 .PHONY: checks checks-bad scan-sim-slice scan-sim-top reset-check-slice reset-check-top \
-    flat-timing flat-timing-estimate scan-sim-bad reset-check-bad flat-timing-bad
+    flat-timing flat-timing-estimate scan-sim-bad reset-check-bad flat-timing-bad \
+    route-gate-slice route-gate-top route-gate-bad
 checks: scan-sim-slice scan-sim-top reset-check-slice reset-check-top flat-timing
-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad
+checks-bad: scan-sim-bad reset-check-bad flat-timing-bad route-gate-bad
 
 # cell models
 $(CELL_MODELS)/models.f: checks/cell_models.sh
@@ -138,3 +139,20 @@ flat-timing-bad:
 	! SIGNOFF_MODE=func IN_DIR=$(FLAT_BAD) OUT_DIR=$(FLAT_BAD) $(CHECK_TIMEOUT) $(PNR) checks/flat_timing.tcl >$(FLAT_BAD)/func.log 2>&1
 	@grep -h 'missing SPEF' $(FLAT_BAD)/func.log
 	@echo "flat-timing-bad: netlists without SPEF were refused"
+
+# routed levels against the pending list
+# Router markers and negative slack of the route stage fail unless
+# signoff/pending lists the level's routing or slack check.
+route-gate-slice:
+	scripts/route_gate.py ecmp_slice build/ecmp_slice/route/summary.rpt
+
+route-gate-top:
+	scripts/route_gate.py ecmp_top build/ecmp_top/route/summary.rpt
+
+route-gate-bad:
+	@mkdir -p build/checks
+	! scripts/route_gate.py ecmp_top tests/cases/route_summary_bad.rpt >build/checks/route_gate_bad.txt
+	@cat build/checks/route_gate_bad.txt
+	@grep -q '^FAIL ecmp_top setup: ' build/checks/route_gate_bad.txt
+	@grep -q '^FAIL ecmp_top markers: 2 router markers' build/checks/route_gate_bad.txt
+	@echo "route-gate-bad: the negative slack and the markers were caught"

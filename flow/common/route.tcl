@@ -20,8 +20,12 @@ estimate_parasitics -global_routing
 set global_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set global_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "route: global routes, wns %.1f ps, hold %.1f ps" $global_wns $global_hold]
+# At a level with blocks, repair_design buffers the long nets across the
+# blocks again in chains of small cells, so it is left out there.
 if {$global_wns < 0 || $global_hold < 0} {
-    repair_design
+    if {![llength $blocks]} {
+        repair_design
+    }
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
@@ -56,7 +60,8 @@ if {$routed_wns < 0 || $routed_hold < 0} {
 }
 save_stage route
 
-# The router's own count of the markers it left, which must be none.
+# The router's own count of the markers it left. The stage keeps its
+# database either way, for an ECO, and the route gate judges the count.
 set markers 0
 if {[file exists $reports/drc.rpt]} {
     set file [open $reports/drc.rpt]
@@ -70,9 +75,6 @@ if {[file exists $reports/drc.rpt]} {
     error "the router wrote no marker report"
 }
 puts "route: $markers router markers"
-if {$markers} {
-    error "the router left $markers markers, listed in $reports/drc.rpt"
-}
 
 # reports
 read_timing_constraints
