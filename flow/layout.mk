@@ -35,21 +35,29 @@ build/$(1)/$(2)/$(1).def: build/$(1)/$(2)/$(1).odb
 	@test -f $$@
 endef
 
-# slice abstract
-# Each corner's timing view is written in a session of its own.
-SLICE_VIEWS = build/ecmp_slice/abstract/ecmp_slice.lef \
-    $(foreach corner,slow typical fast,build/ecmp_slice/abstract/ecmp_slice_$(corner).lib)
+# timing views
+# Each corner's timing view is written in a session of its own. The slice's
+# come from its routed database, since the top is placed before the slice
+# is filled; the top's come from its final one.
 SLICE_ABSTRACT_SOURCE = route
+TOP_ABSTRACT_SOURCE = final
+level_views = build/$(1)/abstract/$(1).lef $(foreach corner,slow typical fast,build/$(1)/abstract/$(1)_$(corner).lib)
+SLICE_VIEWS = $(call level_views,ecmp_slice)
+TOP_VIEWS = $(call level_views,ecmp_top)
 
-build/ecmp_slice/abstract/inputs.sha256: STAGE_INPUTS = build/ecmp_slice/$(SLICE_ABSTRACT_SOURCE)/ecmp_slice.odb \
-    flow/ecmp_slice/abstract.tcl flow/ecmp_slice/settings.tcl $(LAYOUT_COMMON) constraints/ecmp_slice.sdc
-build/ecmp_slice/abstract/inputs.sha256: STAGE_SETTINGS = threads=$(THREADS_ecmp_slice) source=$(SLICE_ABSTRACT_SOURCE)
-build/ecmp_slice/abstract/ecmp_slice.lef build/ecmp_slice/abstract/ecmp_slice_slow.lib &: build/ecmp_slice/abstract/inputs.sha256
-	LEVEL=ecmp_slice CORNER=slow ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(call pnr,$(THREADS_ecmp_slice)) flow/ecmp_slice/abstract.tcl >$(@D)/slow.log 2>&1 || { tail -n 20 $(@D)/slow.log; exit 1; }
-build/ecmp_slice/abstract/ecmp_slice_typical.lib: build/ecmp_slice/abstract/inputs.sha256
-	LEVEL=ecmp_slice CORNER=typical ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(call pnr,$(THREADS_ecmp_slice)) flow/ecmp_slice/abstract.tcl >$(@D)/typical.log 2>&1 || { tail -n 20 $(@D)/typical.log; exit 1; }
-build/ecmp_slice/abstract/ecmp_slice_fast.lib: build/ecmp_slice/abstract/inputs.sha256
-	LEVEL=ecmp_slice CORNER=fast ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(call pnr,$(THREADS_ecmp_slice)) flow/ecmp_slice/abstract.tcl >$(@D)/fast.log 2>&1 || { tail -n 20 $(@D)/fast.log; exit 1; }
+define level_abstract
+build/$(1)/abstract/inputs.sha256: STAGE_INPUTS = build/$(1)/$(2)/$(1).odb \
+    flow/common/abstract.tcl flow/$(1)/settings.tcl $(LAYOUT_COMMON) constraints/$(1).sdc $(3)
+build/$(1)/abstract/inputs.sha256: STAGE_SETTINGS = threads=$(THREADS_$(1)) source=$(2)
+build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_slow.lib &: build/$(1)/abstract/inputs.sha256
+	LEVEL=$(1) CORNER=slow ABSTRACT_SOURCE=$(2) $(call pnr,$(THREADS_$(1))) flow/common/abstract.tcl >$$(@D)/slow.log 2>&1 || { tail -n 20 $$(@D)/slow.log; exit 1; }
+build/$(1)/abstract/$(1)_typical.lib: build/$(1)/abstract/inputs.sha256
+	LEVEL=$(1) CORNER=typical ABSTRACT_SOURCE=$(2) $(call pnr,$(THREADS_$(1))) flow/common/abstract.tcl >$$(@D)/typical.log 2>&1 || { tail -n 20 $$(@D)/typical.log; exit 1; }
+build/$(1)/abstract/$(1)_fast.lib: build/$(1)/abstract/inputs.sha256
+	LEVEL=$(1) CORNER=fast ABSTRACT_SOURCE=$(2) $(call pnr,$(THREADS_$(1))) flow/common/abstract.tcl >$$(@D)/fast.log 2>&1 || { tail -n 20 $$(@D)/fast.log; exit 1; }
+endef
+$(eval $(call level_abstract,ecmp_slice,$(SLICE_ABSTRACT_SOURCE)))
+$(eval $(call level_abstract,ecmp_top,$(TOP_ABSTRACT_SOURCE),$(SLICE_VIEWS)))
 
 $(foreach stage,floorplan pdn scan global stitch place cts route final,$(eval $(call layout_stage,ecmp_slice,$(stage))))
 $(eval $(call layout_stage,ecmp_top,floorplan,$(SLICE_VIEWS)))
@@ -71,7 +79,7 @@ build/%.png: build/%.def flow/common/picture.tcl
 	LEVEL=$(word 1,$(subst /, ,$*)) STAGE=$(word 2,$(subst /, ,$*)) $(VIEWER) flow/common/picture.tcl >$(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
 
 .PHONY: floorplan-slice place-slice cts-slice route-slice final-slice abstract-slice \
-    floorplan-top place-top cts-top route-top final-top pictures run-pictures check-floorplan
+    floorplan-top place-top cts-top route-top final-top abstract-top handoff pictures run-pictures check-floorplan
 floorplan-slice: build/ecmp_slice/floorplan/ecmp_slice.def
 place-slice: build/ecmp_slice/place/ecmp_slice.def
 cts-slice: build/ecmp_slice/cts/ecmp_slice.def
@@ -83,6 +91,41 @@ place-top: build/ecmp_top/place/ecmp_top.def
 cts-top: build/ecmp_top/cts/ecmp_top.def
 route-top: build/ecmp_top/route/ecmp_top.def
 final-top: build/ecmp_top/final/ecmp_top.gds
+abstract-top: $(TOP_VIEWS)
+
+# hand-off
+# What chip integration takes: the top's GDS with the slices merged, its
+# LEF and Liberty at each corner, both levels' netlists and extracted
+# parasitics, and the constraints. MANIFEST gives each file's sha256.
+HANDOFF = build/handoff
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,ecmp_top.gds ecmp_top.lef ecmp_top_slow.lib ecmp_top_typical.lib \
+    ecmp_top_fast.lib ecmp_top.v ecmp_slice.v ecmp_top.spef ecmp_slice.spef ecmp_top.sdc ecmp_slice.sdc)
+
+define handoff_copy
+$(HANDOFF)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(eval $(call handoff_copy,ecmp_top.gds,build/ecmp_top/final/ecmp_top.gds))
+$(foreach view,ecmp_top.lef ecmp_top_slow.lib ecmp_top_typical.lib ecmp_top_fast.lib,$(eval $(call handoff_copy,$(view),build/ecmp_top/abstract/$(view))))
+$(foreach level,ecmp_top ecmp_slice,$(eval $(call handoff_copy,$(level).sdc,constraints/$(level).sdc)))
+
+# The slow session of each level's views extracts the parasitics that are
+# handed off; the rules are the same at every corner.
+$(HANDOFF)/%.spef: build/$$*/abstract/$$*_slow.lib
+	@mkdir -p $(@D)
+	cp build/$*/abstract/$*_slow.spef $@
+$(HANDOFF)/%.v: build/$$*/final/$$*.odb checks/write_netlist.tcl
+	@mkdir -p $(@D)/netlists
+	LEVEL=$* STAGE=final OUT_DIR=$(@D)/netlists PARASITICS=none $(PNR) checks/write_netlist.tcl >$(@D)/netlists/$*.log 2>&1 \
+	    || { tail -n 20 $(@D)/netlists/$*.log; exit 1; }
+	cp $(@D)/netlists/$*.v $@
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
+	cd $(@D) && sha256sum $(notdir $(HANDOFF_FILES)) >MANIFEST
+	@cat $@
+
+handoff: $(HANDOFF)/MANIFEST
 pictures: build/ecmp_slice/place/ecmp_slice.png build/ecmp_top/place/ecmp_top.png
 
 # small pictures for the run records

@@ -1,4 +1,4 @@
-source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/setup.tcl
 
 # Views are written from an SDC without the port driver, one corner per
 # session, because a second corner in the session gives every view the
@@ -8,20 +8,27 @@ set source $::env(ABSTRACT_SOURCE)
 set ::clock_tree_built [expr {$source in {cts route final}}]
 read_stage $source
 
-set views [stage_dir abstract]
-file mkdir $views
+set abstract_dir [stage_dir abstract]
+file mkdir $abstract_dir
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/$level.lef
+    write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
 }
 
 # The constraints are read again once the wires are known, so that the
 # port delays count from the tree's mean arrival with its wires.
 if {$source in {route final}} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views/${level}_$corner.spef
-    read_spef $views/${level}_$corner.spef
+    write_spef $abstract_dir/${level}_$corner.spef
+    read_spef $abstract_dir/${level}_$corner.spef
 } else {
     estimate_parasitics -placement
 }
 read_timing_constraints
-write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+set model $abstract_dir/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $model
+
+# The top's constraints once set a variable of the same name as the
+# folder's, and the model went to the root folder.
+if {![file exists $model] || [file size $model] == 0} {
+    error "no timing model in $model"
+}
