@@ -38,17 +38,23 @@ for level in ecmp_slice ecmp_top; do
   step "$level-function" signoff_step "$level-function" signoff/$level.toml --only lock,design,bench,coverage,mutants -j "${CI_CORES:-12}"
 done
 
-for target in ${CI_FLOW_TARGETS:-place-slice place-top}; do
+# The flow runs at full size through detailed routing and GDS at both
+# levels; the route gates fail on router markers or negative slack that
+# signoff/pending does not list.
+for target in ${CI_FLOW_TARGETS:-route-slice final-slice route-top final-top handoff}; do
   step "flow-$target" make "$target"
+done
+
+for check in route-gate-slice route-gate-top; do
+  step "$check" make "$check"
 done
 
 for level in ecmp_slice ecmp_top; do
   step "$level-early" signoff_step "$level-early" signoff/$level.toml --early build/$level/place/$level.def
 done
 
-step floorplan-check make check-floorplan
-
-for check in scan-sim-slice scan-sim-top reset-check-slice reset-check-top; do
+for check in check-floorplan equiv-final-slice equiv-final-top scan-sim-slice scan-sim-top \
+    reset-check-slice reset-check-top flat-timing route-gate-bad; do
   step "$check" make "$check"
 done
 
