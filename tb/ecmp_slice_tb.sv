@@ -1385,9 +1385,41 @@ module ecmp_slice_tb;
       step();
     endtask
 
+    // The pass ends on reads of the background because a stamp scan whose
+    // read fell in BIST mode writes back what the macro last read.
+    task fill_macros(bit data);
+      port.bist_mode = 1'b1;
+      steps(4);
+      for (int address = 0; address < 256; address++)
+        march(1, data, address);
+      for (int address = 0; address < 256; address++)
+        march(0, data, address);
+      steps(4);
+      port.bist_mode = 1'b0;
+      steps(4);
+    endtask
+
+    // descriptors with one idle cycle in every eight
+    task send_hits(int hit_groups[$], int hit_bins[$], int hit_lengths[$]);
+      int n;
+      n = cycle + 10;
+      foreach (hit_bins[index]) begin
+        if (n % 8 == 0)
+          n++;
+        forced[n] = descriptor_for_bin(hit_groups[index], hit_bins[index], hit_lengths[index]);
+        n++;
+      end
+      while (cycle < n + 20)
+        step();
+    endtask
+
     task run_bist();
       int fault_index;
       logic [10:0] expected_fail;
+      int hit_groups[$];
+      int hit_bins[$];
+      int hit_lengths[$];
+      int drop[$];
       start(20000);
       // planted macro fault
       expected_fail = '0;
@@ -1486,6 +1518,72 @@ module ecmp_slice_tb;
         traffic_groups.push_back(g);
       traffic_on = 1;
       steps(300);
+      traffic_on = 0;
+      steps(20);
+
+      // counts zeroed by BIST within an interval fall through a full list
+      write_group(100, make_group(512, 256, 2));
+      set_over(64'h1);
+      hit_groups.delete();
+      hit_bins.delete();
+      hit_lengths.delete();
+      for (int index = 0; index < LIST_DEPTH; index++) begin
+        hit_groups.push_back(100);
+        hit_bins.push_back(512 + 3 * index);
+        hit_lengths.push_back(16000 - 200 * index);
+        write_map(512 + 3 * index, 0);
+      end
+      write_map(752, 0);
+      write_map(755, 0);
+      send_hits(hit_groups, hit_bins, hit_lengths);
+      fill_macros(0);
+      scoreboard.bist_done(cycle + 1);
+      write_group(100, make_group(512, 256, 2));
+
+      // head k falls to just below the entry first placed at drop[k], level with it for k = 3
+      drop = '{67, 24, LIST_DEPTH, 50, 8, 60, 12, 69, 35, 44};
+      hit_groups.delete();
+      hit_bins.delete();
+      hit_lengths.delete();
+      foreach (drop[k]) begin
+        hit_groups.push_back(100);
+        hit_bins.push_back(512 + 3 * k);
+        hit_lengths.push_back(16000 - 200 * drop[k] - (k == 3 ? 0 : 100));
+      end
+      // two climbs from the end, a candidate lighter than the full list, and one that pushes out the last
+      hit_groups = {hit_groups, 100, 100, 100, 100};
+      hit_bins = {hit_bins, 725, 722, 752, 755};
+      hit_lengths = {hit_lengths, 5000, 16383, 30, 9999};
+      send_hits(hit_groups, hit_bins, hit_lengths);
+      interval_end();
+      read_shadow(LIST_DEPTH);
+
+      // the reset clears every flag bank under a background of ones
+      hit_groups.delete();
+      hit_bins.delete();
+      hit_lengths.delete();
+      for (int g = 0; g < 64; g++) begin
+        write_group(g, make_group(32 * g, 32, g % 8));
+        hit_groups.push_back(g);
+        hit_bins.push_back(32 * g + (7 * g + 3) % 32);
+        hit_lengths.push_back(300 + g);
+      end
+      send_hits(hit_groups, hit_bins, hit_lengths);
+      reset_core(3);
+      wait_ready();
+      // A flag kept through the reset would add to a count of all ones. The
+      // model is not told of this background, since its counts restart anyway.
+      fill_macros(1);
+      for (int g = 0; g < 64; g++) begin
+        write_group(g, make_group(32 * g, 32, g % 8));
+        write_map(hit_bins[g], 0);
+        hit_lengths[g] = 500 + g;
+      end
+      send_hits(hit_groups, hit_bins, hit_lengths);
+      while (cycle + 1 - last_pulse < 256)
+        step();
+      interval_end();
+      read_shadow(64);
       finish_run();
     endtask
 
