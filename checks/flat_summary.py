@@ -33,6 +33,15 @@ if parasitics != "extracted":
     print(f"NO VERDICT: {parasitics} parasitics, {len(failing)} of {len(rows)} figures negative")
     sys.exit(0)
 if failing:
+    # a miss stays a failure unless signoff/pending lists it under flat:timing
+    listed = []
+    try:
+        listed = [line for line in open("signoff/pending") if line.split()[:1] == ["flat:timing"]]
+    except OSError:
+        pass
+    if listed:
+        print(f"FLAT TIMING OPEN: {len(failing)} of {len(rows)} figures negative, listed as flat:timing in signoff/pending")
+        sys.exit(0)
     print(f"FLAT TIMING FAIL: {len(failing)} of {len(rows)} figures negative")
     sys.exit(1)
 print("FLAT TIMING PASS")

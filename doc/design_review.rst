@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each row is a case that failed on the plan as it
 then stood, the fix that the specification now carries, and the test or run
 that covers it. The second table holds cases found later on the revised
-plan.
+plan, and the third those found in the RTL while the testbenches were
+strengthened.
 
 .. list-table:: First review
    :header-rows: 1
@@ -167,3 +168,22 @@ plan.
        writes use only maintenance slots, in which the map is not read.
      - slice bench run ``test=same_bin``; register-file model gives an
        unknown value on such a read
+
+.. list-table:: Found in the RTL
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - L-1
+     - When ``bist_mode`` falls while the stamp scan runs, up to three
+       counter words are written back with the data that their macro last
+       read under BIST. Found by reading the RTL, not seen in simulation.
+     - low
+     - No change. March C- ends by reading zeros, so the words hold zero
+       as BIST leaves them; the interface states the case.
+     - slice bench run ``test=bist`` ends its own BIST patterns by reading
+       their background back

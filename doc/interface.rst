@@ -395,7 +395,12 @@ pins.
 A start during a run restarts the march. With ``mbist_en`` low, a write of
 MBIST_CTRL.start is ignored, and a fall of ``mbist_en`` during a run stops
 it with ``mbist_done`` low. BIST overwrites every macro, so the group table
-must be written again after it.
+must be written again after it. The counter words keep what the march
+leaves, which is zero. The stamp scan can be between its read (n+4) and its
+write (n+7) of up to three counter words when ``bist_mode`` falls, and those
+words then take the data that their macro last read under BIST. After March
+C- that data is zero as well, but a slice driven by other BIST patterns can
+keep non-zero counts there until the next core reset.
 
 Initialization after core reset
 -------------------------------

@@ -132,7 +132,9 @@ pictures: build/ecmp_slice/place/ecmp_slice.png build/ecmp_top/place/ecmp_top.pn
 # The view draws no cell at a coarse resolution, so the full picture is scaled down.
 runs/%_place.png: build/$$*/place/$$*.png
 	convert $< -resize 900x900 $@
-run-pictures: runs/ecmp_slice_place.png runs/ecmp_top_place.png
+runs/%_final.png: build/$$*/final/$$*.png
+	convert $< -resize 900x900 $@
+run-pictures: runs/ecmp_slice_place.png runs/ecmp_top_place.png runs/ecmp_slice_final.png runs/ecmp_top_final.png
 
 # floorplan and scan targets
 check-floorplan: build/ecmp_slice/place/ecmp_slice.def build/ecmp_top/place/ecmp_top.def

@@ -60,3 +60,60 @@ leave the buffers over 0.5%.
 The unread inputs come from the RTL and are not a layout matter. They are
 either used in the RTL or listed under ``[[allow]]`` in the sign-off
 configuration.
+
+Second run, straps at 5.4 um
+----------------------------
+
+The routed slice with its M5 strap pairs every 5.4 um (the layout that
+the top is built on, commit ``755a089``) was judged whole with
+``signoff run signoff/ecmp_slice.toml --record``, which also wrote the
+run's figures to ``runs/signoff.csv``. It took 38 minutes on four cores
+beside other runs. The verdict is SIGNOFF OPEN: 26 checks passed, and
+mutants and ir failed with rows on the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - Setup slack, func SS
+     - +21.7 ps
+     - +19.9 ps
+   * - Hold slack, func FF
+     - +8.8 ps
+     - +12.4 ps
+   * - Mean clock arrival, SS
+     -
+     - 264.6 ps, skew 18.2 ps
+   * - Drop on VDD, VSS
+     - 2.59%, 2.86%
+     - 1.10%, 1.06%
+   * - Power at the workload, TT
+     -
+     - 128 mW, 111 mW of it in the macros
+   * - Router markers, deck markers judged
+     - 0, 0
+     - 0, 0
+   * - Mutants caught
+     - 24 of 30
+     - 24 of 30 in this run; 27 of 30 (90%) with the strengthened
+       ``test=bist`` (``--only mutants``, commit ``829e9d8``)
+
+The drop fell by more than half with the narrower strap pitch but is still
+twice the slice's 0.5%. Its worst points are again the macro clock
+buffers in the top rows of the channels between the macros::
+
+   fail drop/VDD: 1.0954 % (at most 0.5), 7.67 mV at macro_clock_buffer_0 (72.414, 77.22)
+   fail drop/VSS: 1.0604 % (at most 0.5), 7.42 mV at g_counter[0].u_collar.u_rf.u_macro_6331 (72.279, 77.49)
+
+The flow puts each such buffer at the nearest VDD strap, and for these
+buffers that strap runs over the macro beside the channel, where it has no
+via to the rows. The nearest strap that feeds the rows is 4.5 um away.
+A flow change that only counted straps over rows moved eleven buffers; the
+placement and repair that followed changed enough that the route left 606
+markers, so the change was taken back.
+Away from the buffers, the worst drop is 4.1 mV (0.59%), in the rows
+between straps, so meeting 0.5% also needs a denser or wider grid.
+
+The report lines are in ``runs/excerpts/slice_signoff.txt``.

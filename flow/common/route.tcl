@@ -8,6 +8,41 @@ set block [ord::get_db_block]
 set reports [stage_dir route]
 file mkdir $reports
 
+# limits at a level with blocks
+# There repair_design would buffer the long nets across the blocks again
+# in chains of small cells, so it is let loose only on the nets that break
+# a limit, with every other net held. Setup repair leaves the clock tree,
+# which balances the blocks, as it stands.
+proc repair_violators {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set nets {}
+    foreach line [split $text \n] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {![llength $pin]} {
+            set pin [get_ports -quiet [lindex $line 0]]
+        }
+        if {[llength $pin]} {
+            lappend nets [get_full_name [get_nets -of_objects $pin]]
+        }
+    }
+    set nets [lsort -unique $nets]
+    if {![llength $nets]} {
+        return
+    }
+    set held [get_nets [lmap net [get_nets *] {
+        expr {[get_full_name $net] in $nets ? [continue] : [get_full_name $net]}
+    }]]
+    set_dont_touch $held
+    repair_design
+    unset_dont_touch $held
+    puts "route: limits repaired on [llength $nets] nets"
+}
+set has_blocks [expr {[llength $blocks] > 0}]
+set setup_options [expr {$has_blocks ? "-skip_last_gasp" : ""}]
+
 # global route
 # A route that still overflows stops the stage here. The congestion report
 # shows where, and the cause is mended in the floorplan or placement.
@@ -20,13 +55,13 @@ estimate_parasitics -global_routing
 set global_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set global_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "route: global routes, wns %.1f ps, hold %.1f ps" $global_wns $global_hold]
-# At a level with blocks, repair_design buffers the long nets across the
-# blocks again in chains of small cells, so it is left out there.
 if {$global_wns < 0 || $global_hold < 0} {
-    if {![llength $blocks]} {
+    if {$has_blocks} {
+        repair_violators
+    } else {
         repair_design
     }
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin {*}$setup_options
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     check_placement -verbose
@@ -47,10 +82,13 @@ read_spef $reports/$level.spef
 set routed_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set routed_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "route: extracted routes, wns %.1f ps, hold %.1f ps" $routed_wns $routed_hold]
-if {$routed_wns < 0 || $routed_hold < 0} {
+if {$routed_wns < 0 || $routed_hold < 0 || $has_blocks} {
     global_route -start_incremental
-    repair_timing -setup
+    repair_timing -setup {*}$setup_options
     repair_timing -hold -hold_margin $hold_margin
+    if {$has_blocks} {
+        repair_violators
+    }
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1 {*}[tool_options detailed_route]
