@@ -1,70 +1,80 @@
-Top placed on the routed slice
-==============================
+Top routed on the slice's views
+===============================
 
-The top was placed again from the LEF and timing views of the routed slice
-(:doc:`slice_route`) and taken through the clock tree to detailed routing.
-The slice is now 231.1 x 80.2 um, so the top grew to 254.4 x 563.2 um, with
-a band of 34.56 um and channels of 11.88 um between slices and 11.66 um at
-the edges. Placement met setup with ideal clocks.
+The top is placed from the LEF and timing views of the routed slice, with
+the six slices on the top's M4 track grid, and taken through its clock tree
+(:doc:`top_clock`), routing on M2 to M7, fill and the GDS merge with the
+slice's own GDS (``make final-top``, eight threads).
+
+Pin access
+----------
+
+An earlier pass placed the slices at the y positions that follow from the
+slice height. 80.19 um is not a multiple of the 0.048 um M4 pitch, so the
+M4 pins of most slices lay between the top's tracks, and the router found
+no access point on 1,090 slice pins. The floorplan now puts each slice at
+the lowest y at or above its place where its pins meet the top's tracks
+(y a multiple of the pitch for R0, y plus the height 0.024 um above one for
+MX), in database units, and derives the band's region from the placed
+slices. The die grew by 0.27 um to 254.4 x 563.5 um, the band is 33.75 um,
+and the floorplan check passes 89 of 89 items.
+
+Results
+-------
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Slices placed exactly
-     - Slices snapped to tracks
-   * - Placement WNS before and after repair
+     - Exact slices
+     - Slices on tracks
+   * - Placement WNS before and after repair (ps)
      - -503.2, +32.2
-     - -503.2, +32.2
-   * - Clock tree, ``core_clk``
-     - latency 222 to 619 ps
-     -
-   * - WNS, TNS after the tree
+     - -599.1, +20.7
+   * - WNS, TNS after the tree (ps)
      - -94.2, -26,087
-     - -1.3, -2.6
-   * - Hold after the tree, both corners
-     - +10.0
-     - +2.7
-   * - Detailed route
-     - stops at pin access
-     - not finished
-   * - Floorplan check
-     - not run
-     - 2 of 89 items failed
+     - -29.4, -2,215
+   * - Global route WNS, hold (ps)
+     - not reached
+     - -51.0, -3.0
+   * - Extracted WNS, hold before repair (ps)
+     -
+     - -41.5, +6.7
+   * - Routed WNS, TNS, hold (ps)
+     -
+     - -8.7, -51.1, +10.5
+   * - Router markers
+     - stopped at pin access
+     - 0
+   * - Limit violations (slew, load, fanout)
+     -
+     - 0
+   * - Signal wire
+     -
+     - 782,191 um, 390,483 of it on M6 and M7
+   * - Cells, core area
+     - 
+     - 38,478 after the tree, 6,717 um2
 
-Pin access
-----------
+The first route left twelve slew violations on the ``scan_en`` tree
+(434 ps against 320 ps), made by setup repair at global route. The route
+stage now repairs limits at a level with blocks only on the nets that
+break them, as the clock tree stage does, and holds the clock tree during
+setup repair. That run is the one in the table.
 
-The router found no access point on 1,090 slice pins, every ``west_desc``,
-``west_valid``, ``east_result`` and ``east_valid`` pin of the six slices.
-These pins are on M4 at the slice's west and east edges, and stand on the
-slice's own M4 tracks. The top places the slices exactly at y positions
-that follow from the slice height, and 80.19 um is not a multiple of the
-0.048 um M4 pitch, so the pins of most slices lie between the top's
-tracks.
+The paths that still miss are the west descriptor inputs of ``u_slice1``
+and ``u_slice3``::
 
-Left free to snap, placement moves each slice by 6 to 42 nm onto the
-tracks, and the route then starts. But ``u_slice3`` then reaches 30 nm
-into the band, the band's region still has its old edge, and three flops
-of chains 52 and 53 end up outside the band by the floorplan check. The
-work tree therefore keeps the exact placement. The fix is to compute the
-slice positions on the M4 track grid in the top floorplan (for R0, y a
-multiple of 0.048 um, and for MX, y plus the slice height 0.024 um above
-one) and to derive the band from these positions.
+   west1_desc[131] -> u_slice1/west_desc[131]   -8.7 ps
 
-Clock tree
-----------
+A slice clocked later would meet them, but its east outputs keep only a
+few ps (+4.2 ps on ``u_slice1`` against -9.9 ps on its inputs in an ECO
+trial on the routed top), so the sum of the two is below zero and no clock
+offset of one slice meets both. A scripted ECO stage that delayed a slice's
+clock by one buffer was tried and made the worst slack -13.7 ps, since one
+buffer adds 16.5 ps, and it was taken out again. The miss is on the
+pending list. Flat timing (:doc:`flat_timing`) shows the other side of the
+same budget: the east outputs miss by up to 14.5 ps there.
 
-With the exact placement, the tree put the band's registers about 130 ps
-after the slices' registers, counting the slices' own insertion of about
-300 ps from their views. The port budgets count from the band's mean
-arrival, so the west descriptor paths into ``u_slice4`` and ``u_slice5``
-missed setup by up to 94 ps::
-
-   west4_desc[132] -> u_slice4/west_desc[132]   -94.2   ref. 637.1 ps, slice clock pin 204.4 ps
-
-With the slices snapped, the same tree ended at -1.3 ps. Whether the top
-tree balances the slices' registers well enough was not settled, because
-the route did not finish.
-
-Not done at the top: routed timing, fill, GDS and sign-off.
+.. image:: ecmp_top_final.png
+   :width: 300

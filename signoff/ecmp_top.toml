@@ -68,3 +68,19 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave starts a transfer on NONSEQ and SEQ alike, which htrans[1] alone tells apart from IDLE and BUSY"
+
+# register bridge between fabric_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.fabric_req", "u_bridge.fabric_flag", "u_bridge.fabric_seen", "u_bridge.core_ack", "u_bridge.core_flag", "u_bridge.core_seen"]
+reason = "request and acknowledge of the bridge's four-phase handshake and the two reset flags, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.fabric_addr", "u_bridge.fabric_write", "u_bridge.fabric_wdata", "u_bridge.core_rdata", "u_bridge.core_error"]
+reason = "command and response words are held while the request or acknowledge that enables their capture passes its synchronizer"
