@@ -133,6 +133,14 @@ module ecmp_top_tb;
   // clocks
   real period_ns = 0.727;
   int core_high_ps;
+  // The slices' own assertions hold only once a reset has acted, and the
+  // top's reset register starts at an arbitrary value in a netlist run.
+  initial begin
+    $assertoff;
+    repeat (4) @(posedge core_clk);
+    $asserton;
+  end
+
   int core_low_ps;
 
   initial begin
@@ -330,6 +338,7 @@ module ecmp_top_tb;
   bit mbist_done_seen = 1'b0;
   bit mbist_fail_seen = 1'b0;
   int unsigned mbist_done_rise_edge = 0;
+  int unsigned mbist_fail_rise_edge = 0;
 
   function automatic void track_core_reset();
     if (core_rst_n !== 1'b1) begin
@@ -583,6 +592,8 @@ module ecmp_top_tb;
       fail($sformatf("mbist_done %b, mbist_fail %b", mbist_done, mbist_fail));
     if (mbist_done === 1'b1 && !mbist_done_seen)
       mbist_done_rise_edge = core_edge - 1;
+    if (mbist_fail === 1'b1 && !mbist_fail_seen)
+      mbist_fail_rise_edge = core_edge - 1;
     mbist_done_seen = mbist_done === 1'b1;
     mbist_fail_seen = mbist_fail === 1'b1;
     -> core_tick;
@@ -1078,6 +1089,7 @@ module ecmp_top_tb;
     int slice;
     int macro;
     int bin;
+    int first_fail;
     logic [31:0] entry;
     logic [31:0] member;
     logic [65:0] expected;
@@ -1097,6 +1109,13 @@ module ecmp_top_tb;
     power_on();
     wait_ready();
     run_bist(expected, 1'b0);
+
+    // A stuck-at-1 bit first fails at the first read of zeros (operation 256) and a stuck-at-0 bit at the first
+    // read of ones (768). mbist_done rises three edges after the flag of the last read (2,559) would reach its pin.
+    first_fail = fault_value != 0 ? 256 : 768;
+    if (mbist_done_rise_edge - mbist_fail_rise_edge != MARCH_OPERATIONS - 1 - first_fail + 3)
+      fail($sformatf("mbist_done rose %0d cycles after mbist_fail, expected %0d",
+                     mbist_done_rise_edge - mbist_fail_rise_edge, MARCH_OPERATIONS - 1 - first_fail + 3));
     model.bist_overwrite();
     mbist_en <= 1'b0;
 
@@ -1999,6 +2018,206 @@ module ecmp_top_tb;
     wait_traffic_drained();
   endtask
 
+  // deep lists
+  localparam int LINK_BULK = 0;
+  localparam int LINK_PROBE = 1;
+  localparam int GROUP_BULK = 100;
+  localparam int GROUP_PROBE = 101;
+  localparam int GROUP_PAIR = 102;
+  localparam int GROUP_NONE = 250;
+  localparam int BULK_BASE = 200;
+  localparam int BULK_LENGTH = 20;
+  localparam int BALLAST_BIN = BULK_BASE + 63;
+  localparam int PROBE_BASE = 1700;
+  localparam int PROBES = 5;
+  localparam int PAIRS = 4;
+
+  logic [103:0] bin_key [2048];
+
+  // one key for every bin of a group
+  function automatic void find_keys(int group, logic [31:0] entry);
+    bit found [2048];
+    int missing;
+    int bin;
+    logic [103:0] key;
+    missing = group_count(entry);
+    for (int attempt = 0; attempt < 64 * group_count(entry) && missing > 0; attempt++) begin
+      key = random.key();
+      bin = bin_of(crc32_hash(key, 8'(group)), entry);
+      if (!found[bin]) begin
+        found[bin] = 1'b1;
+        bin_key[bin] = key;
+        missing--;
+      end
+    end
+    if (missing > 0)
+      fail($sformatf("no key found for %0d bins of group %0d", missing, group));
+  endfunction
+
+  task automatic send_bin(int port, int group, int bin, int length);
+    send(port, 8'(group), bin_key[bin], 14'(length));
+  endtask
+
+  // Bulk bins on link 0 fill the lists of slices 0 to 2 above light probe bins on link 1. Link 0 is over for
+  // the inserts but not at the drain, so bulk entries are skipped, and every probe must move exactly once.
+  // Each pair of bins has a set of two idle links, and the heavier bin of the pair moves first, to the lower one.
+  task automatic run_lists();
+    logic [31:0] data;
+    logic [31:0] entry;
+    int pair_base [PAIRS];
+    int test_slice [PAIRS];
+    int reference_slice [PAIRS];
+    int test_weight [PAIRS];
+    int reference_weight [PAIRS];
+    int second;
+    int polls;
+    int load;
+
+    // The first element of the march has written zeros to every word of the 128-word macros by cycle 128
+    // after the start, and the second writes ones from cycle 257, so a stop at about 190 leaves every bin on link 0.
+    mbist_en <= 1'b1;
+    power_on();
+    wait_ready();
+    write_okay(REG_MBIST_CTRL, 32'h1);
+    core_cycles(190);
+    mbist_en <= 1'b0;
+    core_cycles(20);
+    if (mbist_done_seen)
+      fail("mbist_done is high after mbist_en fell during a run");
+    read_expect(REG_STATUS, 32'h1, 32'h3);
+    model.bist_overwrite();
+
+    pair_base = '{1398, 1500, 650, 1130};
+    test_slice = '{5, 3, 0, 4};
+    reference_slice = '{4, 4, 3, 5};
+    test_weight = '{4100, 17 * 16383 + 3, 4100, 100};
+    reference_weight = '{2000, 16383 + 10000, 2000, 2000};
+
+    // tables
+    write_okay(REG_OVER, 32'd10000);
+    write_okay(REG_UNDER, 32'd1000000);
+    write_okay(REG_EWMA, 32'd0);
+    write_okay(REG_GAP, 32'd0);
+    write_okay(REG_TICK_DIV, 32'd0);
+    write_okay(REG_INTERVAL, 32'd2);
+    write_okay(REG_LINKSET + 16'h0008, 32'hC);
+    for (int i = 0; i < PAIRS; i++)
+      write_okay(REG_LINKSET + 16'(8 * (2 + i)), 32'h3 << (4 + 2 * i));
+    entry = make_group(BULK_BASE, 64, 0);
+    write_okay(REG_GROUP + 16'(4 * GROUP_BULK), entry);
+    find_keys(GROUP_BULK, entry);
+    entry = make_group(PROBE_BASE, PROBES, 1);
+    write_okay(REG_GROUP + 16'(4 * GROUP_PROBE), entry);
+    find_keys(GROUP_PROBE, entry);
+    for (int i = 0; i < PAIRS; i++) begin
+      entry = make_group(pair_base[i], 2, 2 + i);
+      write_okay(REG_GROUP + 16'(4 * (GROUP_PAIR + i)), entry);
+      find_keys(GROUP_PAIR + i, entry);
+      write_okay(REG_MAP + 16'(4 * pair_base[i]), LINK_PROBE);
+      write_okay(REG_MAP + 16'(4 * (pair_base[i] + 1)), LINK_PROBE);
+    end
+    for (int i = 0; i < PROBES; i++)
+      write_okay(REG_MAP + 16'(4 * (PROBE_BASE + i)), LINK_PROBE);
+    write_okay(REG_MAP + 16'(4 * BALLAST_BIN), LINK_PROBE);
+    write_okay(REG_CTRL, CTRL_TIMER_EN | CTRL_MOVE_EN);
+
+    // interval end from a single descriptor
+    send_bin(5, GROUP_BULK, BULK_BASE, 1);
+    start_traffic(1'b0);
+    poll_load(LINK_BULK, 32'd1, 3000);
+
+    // both links over in the next interval, and a first count of pair 3
+    send_bin(3, GROUP_BULK, BALLAST_BIN, 16383);
+    send_bin(4, GROUP_PAIR + 3, pair_base[3], 4000);
+    send_bin(5, GROUP_BULK, BULK_BASE, 16383);
+    poll_load(LINK_PROBE, 32'(16383 + 4000), 1500);
+    core_cycles(8);
+
+    // two hits of one bin add up
+    send_bin(0, GROUP_PAIR + 2, pair_base[2], 4000);
+    for (int i = 0; i < 4; i++)
+      send(0, 8'(GROUP_NONE), random.key(), 14'd1);
+    send_bin(0, GROUP_PAIR + 2, pair_base[2], 100);
+    send_bin(5, GROUP_PAIR, pair_base[0], 4000);
+    for (int i = 0; i < 4; i++)
+      send(5, 8'(GROUP_NONE), random.key(), 14'd1);
+    send_bin(5, GROUP_PAIR, pair_base[0], 100);
+
+    // a count of over 2^18 carries through forwarding from three cycles back
+    for (int i = 0; i < 17; i++)
+      send_bin(3, GROUP_PAIR + 1, pair_base[1], 16383);
+    for (int i = 0; i < 3; i++) begin
+      send(3, 8'(GROUP_NONE), random.key(), 14'd1);
+      send(3, 8'(GROUP_NONE), random.key(), 14'd1);
+      send_bin(3, GROUP_PAIR + 1, pair_base[1], 1);
+    end
+
+    // pair 3 counts from zero in the new interval, also after a hit of bin 202 at the same place in another flag bank
+    send_bin(4, GROUP_BULK, BULK_BASE + 2, BULK_LENGTH);
+    send_bin(4, GROUP_PAIR, pair_base[0] + 1, 2000);
+    send_bin(4, GROUP_PAIR + 1, pair_base[1] + 1, 16383);
+    send_bin(4, GROUP_PAIR + 1, pair_base[1] + 1, 10000);
+    send_bin(4, GROUP_PAIR + 3, pair_base[3], 100);
+    send_bin(3, GROUP_PAIR + 2, pair_base[2] + 1, 2000);
+    send_bin(3, GROUP_BULK, BALLAST_BIN, 16383);
+    send_bin(5, GROUP_PAIR + 3, pair_base[3] + 1, 2000);
+
+    // probes under 45, 63 and 44 bulk entries, and the first probe hit again at depth 46
+    send_bin(0, GROUP_PROBE, PROBE_BASE, 5);
+    send_bin(1, GROUP_PROBE, PROBE_BASE + 1, 6);
+    for (int i = 0; i < 3; i++)
+      send_bin(2, GROUP_PROBE, PROBE_BASE + 2 + i, 7 + i);
+    for (int i = 0; i < 63; i++) begin
+      if (i < 45)
+        send_bin(0, GROUP_BULK, BULK_BASE + i, BULK_LENGTH);
+      send_bin(1, GROUP_BULK, BULK_BASE + i, BULK_LENGTH);
+      if (i < 44)
+        send_bin(2, GROUP_BULK, BULK_BASE + i, BULK_LENGTH);
+    end
+    send_bin(0, GROUP_PROBE, PROBE_BASE, 2);
+    wait_script_sent();
+
+    // the timer stops once the lists are copied
+    poll_load(LINK_BULK, 32'((45 + 63 + 44 + 1) * BULK_LENGTH), 1500);
+    write_okay(REG_CTRL, CTRL_MOVE_EN);
+    load = 16383 + 5 + 2 + 6 + 7 + 8 + 9;
+    for (int i = 0; i < PAIRS; i++)
+      load += test_weight[i] + reference_weight[i];
+    read_expect(REG_LOAD + 16'(4 * LINK_PROBE), 32'(load), 32'hFFFF_FFFF);
+    polls = 0;
+    do begin
+      core_cycles(100);
+      read_okay(REG_STATUS, data);
+      polls++;
+    end while (data[3] && polls < 60);
+    if (data[3])
+      fail("the drain of the lists never ended");
+
+    read_okay(REG_MOVES, data);
+    note($sformatf("MOVES %0d", data));
+    if (data != 32'(2 * PAIRS + PROBES))
+      fail($sformatf("MOVES %0d, expected %0d pair and probe bins", data, 2 * PAIRS + PROBES));
+    read_okay(REG_ABORTS, data);
+    note($sformatf("ABORTS %0d", data));
+    if (data != 32'd0)
+      fail($sformatf("ABORTS %0d, expected none", data));
+    for (int i = 0; i < PAIRS; i++) begin
+      second = test_weight[i] > reference_weight[i] || (test_weight[i] == reference_weight[i] && test_slice[i] < reference_slice[i]) ? 0 : 1;
+      read_okay(REG_MAP + 16'(4 * pair_base[i]), data);
+      if (data[5:0] != 6'(4 + 2 * i + second))
+        fail($sformatf("pair %0d: bin %0d moved to link %0d, expected %0d", i, pair_base[i], data[5:0], 4 + 2 * i + second));
+      read_okay(REG_MAP + 16'(4 * (pair_base[i] + 1)), data);
+      if (data[5:0] != 6'(5 + 2 * i - second))
+        fail($sformatf("pair %0d: bin %0d moved to link %0d, expected %0d", i, pair_base[i] + 1, data[5:0], 5 + 2 * i - second));
+    end
+    for (int i = 0; i < PROBES; i++) begin
+      read_okay(REG_MAP + 16'(4 * (PROBE_BASE + i)), data);
+      if (data[5:0] != 6'd2 && data[5:0] != 6'd3)
+        fail($sformatf("probe bin %0d holds link %0d, expected 2 or 3", PROBE_BASE + i, data[5:0]));
+    end
+    wait_traffic_drained();
+  endtask
+
   // run selection
   initial begin
     string test;
@@ -2048,6 +2267,7 @@ module ecmp_top_tb;
       "move": run_move();
       "move_flow": run_move_flow();
       "interval": run_interval();
+      "lists": run_lists();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
