@@ -193,21 +193,33 @@ report_clock_latency -digits 1 > $reports/latency_before_repair.rpt
 
 # blocks onto the registers' time
 # The tree builder leaves each slice's clock pin off the top's registers
-# by up to 120 ps once the slice's own insertion delay is counted, and
-# mostly early. A chain of clock buffers at each early block's clock pin
-# brings its registers to the mean arrival of the top's registers at the
-# slow corner. The insertion delay is the slow view's max_clock_tree_path
-# at a clock slew of 30 ps.
+# by up to 120 ps once the slice's own insertion delay is counted. A chain
+# of clock buffers at each early block's clock pin brings its registers to
+# the mean arrival of the top's registers at the slow corner. A block's
+# registers lie between its slow view's min_clock_tree_path and
+# max_clock_tree_path, and their mean is taken as the midpoint of the two
+# at a clock slew of 30 ps (273 ps for the slice, whose own sign-off puts
+# the mean at 265 ps).
 proc block_insertion {master} {
     set file [open build/$master/abstract/${master}_slow.lib]
     set text [read $file]
     close $file
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*.\s*values\("([^"]*)"\)} $text -> template values]} {
-        error "no max_clock_tree_path in the slow view of $master"
+    set delays {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $type;\\s*cell_rise\\((\\w+)\\)\\s*.\\s*values\\(\"(\[^\"\]*)\"\\)" $text -> template values]} {
+            error "no $type in the slow view of $master"
+        }
+        lappend delays [clock_tree_path $text $template $values]
     }
+    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+}
+
+# a clock tree path of a view at a clock slew of 30 ps, between the points
+# of its table
+proc clock_tree_path {text template values} {
     set start [string first "lu_table_template($template)" $text]
     if {$start < 0 || ![regexp -start $start {index_1\("([^"]*)"\)} $text -> slews]} {
-        error "no template $template in the slow view of $master"
+        error "no template $template in a view"
     }
     set slews [split $slews ,]
     set values [split $values ,]
@@ -343,7 +355,7 @@ proc align_blocks {block_pins} {
     global block block_clock_buffer dbu
     set moved 0
     foreach {pin_name master clock} $block_pins {
-        set target [expr {[mean_clock_arrival $clock slow] - [block_insertion $master] + $::block_clock_offset}]
+        set target [expr {[mean_clock_arrival $clock slow] - [block_insertion $master]}]
         if {[slow_arrival [get_pins $pin_name] $clock] > $target + 10.0} {
             incr moved [tap_earlier $pin_name $clock $target]
         }
@@ -354,7 +366,7 @@ proc align_blocks {block_pins} {
     }
     foreach {pin_name master clock} $block_pins {
         set insertion [block_insertion $master]
-        set target [expr {[mean_clock_arrival $clock slow] - $insertion + $::block_clock_offset}]
+        set target [expr {[mean_clock_arrival $clock slow] - $insertion}]
         set pin [get_pins $pin_name]
         set arrival [slow_arrival $pin $clock]
         set first $arrival

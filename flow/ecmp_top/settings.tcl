@@ -63,11 +63,6 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set macro_clock_pins {}
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set block_clock_buffer BUFx4f_ASAP7_75t_L
-# The slices' registers are clocked this much after the mean of the top's
-# registers. At the mean, the west inputs missed by up to 31 ps (late
-# launch against early capture under the 5% derates) while the east
-# outputs kept 11 to 30 ps.
-set block_clock_offset 22
 # fabric_clk enters at the south edge, 265 um from its tree in the band
 set clock_feed_span 80
 set clock_feed_buffer BUFx12f_ASAP7_75t_L
