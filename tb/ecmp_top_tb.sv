@@ -2218,6 +2218,120 @@ module ecmp_top_tb;
     wait_traffic_drained();
   endtask
 
+  // stamp ages
+  localparam int LINK_HOME = 12;
+  localparam int LINK_AWAY = 13;
+  localparam int GROUP_AGED = 110;
+  localparam int AGED_BASE = 1800;
+  localparam int AGED_BINS = 2 * PORTS;
+  localparam int CONTROL_BIN = AGED_BASE + AGED_BINS;
+  localparam int TICK_CYCLES = 256;
+  localparam int OLDEST_GAP = 127;
+  localparam int CHECK_TICK = 130;
+  localparam int RECENT_AGE = 88;
+
+  // ticks are counted from reset, so with TICK_DIV 0 every tick starts a multiple of 256 cycles after it
+  function automatic int unsigned next_boundary();
+    return core_release_edge + TICK_CYCLES * ((core_edge - core_release_edge) / TICK_CYCLES + 1);
+  endfunction
+
+  // register writes land mid-tick, well clear of both of its ends
+  task automatic wait_tick_middle(int unsigned boundary_edge);
+    while (core_edge < boundary_edge + TICK_CYCLES / 2)
+      @(core_tick);
+  endtask
+
+  // A control bin, idle for 130 ticks, must move, and twelve bins hit 88 ticks before the check, one even
+  // and one odd in each slice, must stay within the largest gap. The check comes after tick 128 and more
+  // than one full stamp scan (1,024 cycles) after tick 127.
+  task automatic run_stamp_age();
+    logic [31:0] data;
+    logic [31:0] entry;
+    int unsigned first_end;
+    int unsigned second_end;
+    int load;
+
+    power_on();
+    wait_ready();
+    write_okay(REG_TICK_DIV, 32'd0);
+    exact_members = 1'b1;
+    min_idle_cycles = OLDEST_GAP * TICK_CYCLES + 1;
+
+    // The away link stays under after any commit, so that every entry is judged on its own stamps.
+    write_okay(REG_EWMA, 32'd0);
+    write_okay(REG_OVER, 32'd10000);
+    write_okay(REG_UNDER, 32'd1000000);
+    write_okay(REG_GAP, OLDEST_GAP);
+    write_okay(REG_INTERVAL, 32'd1);
+    write_okay(REG_LINKSET + 16'h0008, (32'h1 << LINK_HOME) | (32'h1 << LINK_AWAY));
+    entry = make_group(AGED_BASE, AGED_BINS + 1, 1);
+    write_okay(REG_GROUP + 16'(4 * GROUP_AGED), entry);
+    find_keys(GROUP_AGED, entry);
+    write_okay(REG_MAP + 16'(4 * CONTROL_BIN), LINK_HOME);
+
+    // one interval marks the home link over, then the timer stops before the next tick
+    send_bin(0, GROUP_AGED, CONTROL_BIN, 16383);
+    start_traffic(1'b0);
+    wait_script_sent();
+    first_end = next_boundary();
+    if (core_edge >= first_end - TICK_CYCLES / 2)
+      first_end += TICK_CYCLES;
+    wait_tick_middle(first_end - TICK_CYCLES);
+    write_okay(REG_CTRL, CTRL_TIMER_EN | CTRL_MOVE_EN);
+    poll_load(LINK_HOME, 32'd16383, 2 * TICK_CYCLES);
+    write_okay(REG_CTRL, CTRL_MOVE_EN);
+    if (core_edge >= first_end + TICK_CYCLES)
+      fail($sformatf("the timer was stopped %0d cycles after the interval end", core_edge - first_end));
+
+    // control bin on the heavy list of another slice
+    send_bin(1, GROUP_AGED, CONTROL_BIN, 100);
+    for (int i = 0; i < AGED_BINS; i++)
+      write_okay(REG_MAP + 16'(4 * (AGED_BASE + i)), LINK_HOME);
+
+    // each slice hits one even and one odd bin of its own
+    wait_tick_middle(first_end + TICK_CYCLES * (CHECK_TICK - RECENT_AGE));
+    load = 100;
+    for (int i = 0; i < AGED_BINS; i++) begin
+      send_bin(i / 2, GROUP_AGED, AGED_BASE + i, 1000 + 10 * i);
+      load += 1000 + 10 * i;
+    end
+    wait_script_sent();
+
+    // second interval end, 130 ticks after the first
+    wait_tick_middle(first_end + TICK_CYCLES * (CHECK_TICK - 1));
+    second_end = next_boundary();
+    write_okay(REG_CTRL, CTRL_TIMER_EN | CTRL_MOVE_EN);
+    poll_load(LINK_HOME, 32'(load), 2 * TICK_CYCLES);
+    write_okay(REG_CTRL, CTRL_MOVE_EN);
+    if (core_edge >= second_end + TICK_CYCLES)
+      fail($sformatf("the timer was stopped %0d cycles after the interval end", core_edge - second_end));
+    note($sformatf("interval ends %0d and %0d cycles after reset", first_end - core_release_edge, second_end - core_release_edge));
+    do begin
+      core_cycles(100);
+      read_okay(REG_STATUS, data);
+    end while (data[3] && core_edge < second_end + 4000);
+    if (data[3])
+      fail("the drain of the lists never ended");
+
+    read_okay(REG_MOVES, data);
+    note($sformatf("MOVES %0d", data));
+    if (data != 32'd1)
+      fail($sformatf("MOVES %0d, expected 1 for bin %0d, idle for %0d ticks", data, CONTROL_BIN, CHECK_TICK));
+    read_okay(REG_ABORTS, data);
+    note($sformatf("ABORTS %0d", data));
+    if (data != 32'(AGED_BINS))
+      fail($sformatf("ABORTS %0d, expected %0d for the bins idle for %0d ticks", data, AGED_BINS, RECENT_AGE));
+    read_expect(REG_MAP + 16'(4 * CONTROL_BIN), LINK_AWAY, 32'h3F);
+    model.write_map(CONTROL_BIN, LINK_AWAY);
+
+    // every port looks up every bin once more
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i <= AGED_BINS; i++)
+        send_bin(p, GROUP_AGED, AGED_BASE + i, 7);
+    wait_script_sent();
+    wait_traffic_drained();
+  endtask
+
   // run selection
   initial begin
     string test;
@@ -2268,6 +2382,7 @@ module ecmp_top_tb;
       "move_flow": run_move_flow();
       "interval": run_interval();
       "lists": run_lists();
+      "stamp_age": run_stamp_age();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
