@@ -115,6 +115,51 @@ the paths and the cause.
      -
      - pin access
      - die 143,309
+   * - :doc:`top_clock` (tree builder alone)
+     - top
+     - clock tree
+     - -125.9
+     - -46,496
+     - +10.0
+     -
+     -
+     -
+   * - :doc:`top_clock` (aim by the max path)
+     - top
+     - clock tree
+     - -29.4
+     - -2,215
+     - +1.0
+     -
+     -
+     - cells 38,478, 6,717
+   * - :doc:`top_clock` (aim by the middle)
+     - top
+     - clock tree
+     - -2.3
+     - -3.5
+     - +4.1
+     -
+     -
+     - cells 38,272, 6,679
+   * - :doc:`top_route` (first on tracks)
+     - top
+     - detailed route
+     - -8.7
+     - -51.1
+     - +10.5
+     - 0 edges
+     - 0
+     - die 143,379
+   * - :doc:`top_route` (final)
+     - top
+     - detailed route
+     - -1.4
+     - -2.2
+     - +10.0
+     - 0 edges
+     - 0
+     - die 143,379
    * - :doc:`slice_signoff`
      - slice
      - sign-off
@@ -124,3 +169,30 @@ the paths and the cause.
      -
      - 0
      - die 18,533
+   * - :doc:`slice_signoff` (second)
+     - slice
+     - sign-off
+     - +19.9
+     - 0
+     - +12.4
+     -
+     - 0
+     - die 18,533, cells 9,274
+   * - :doc:`flat_timing`
+     - both
+     - flat timing
+     - -6.2
+     - -39.9
+     - +1.6
+     -
+     -
+     -
+   * - :doc:`top_signoff` (first)
+     - top
+     - sign-off
+     - -15.3
+     - -338
+     - met
+     -
+     - 0
+     - die 143,379

@@ -2,9 +2,10 @@ Top clock tree against the slices
 =================================
 
 The top's ``core_clk`` tree must bring each slice's registers, which sit
-about 309 ps behind the slice's clock pin at the slow corner (the slow
-view's ``max_clock_tree_path`` at a clock slew of 30 ps), to the mean
-arrival of the top's own registers. The port budgets of the top count from
+between 237 and 309 ps behind the slice's clock pin at the slow corner
+(the slow view's ``min_clock_tree_path`` and ``max_clock_tree_path`` at a
+clock slew of 30 ps; the slice's own sign-off puts their mean at
+264.6 ps), to the mean arrival of the top's own registers. The port budgets of the top count from
 that mean, so a slice that is clocked early misses its west inputs and one
 that is clocked late misses its east outputs. All runs below start from the
 same placement (slices on the M4 track grid, WNS +20.7 ps with ideal
@@ -38,11 +39,16 @@ clocks) and end after hold repair, with estimated wires.
      - -30.9
      - -6,718
      - +9.9
-   * - Slices 22 ps after the mean
-     - see :doc:`top_route`
-     -
-     -
-     -
+   * - Aim by the max path, 22 ps later
+     - 357 to 374, aim 366
+     - -29.4
+     - -2,215
+     - +1.0
+   * - Aim by the middle of the paths
+     - 383 to 394, aim 385
+     - -2.3
+     - -3.5
+     - +4.1
 
 Causes
 ------
@@ -80,12 +86,16 @@ with the top's settings):
    the ``core_clk`` port, with a ``BUFx12f`` repeater every 80 um, and the
    old branch is removed. Each slice pin then gets ``BUFx4f`` cells until
    it is within half a cell's delay of its aim, the band's mean less the
-   slice's insertion delay plus 22 ps.
+   slice's insertion delay.
 4. Setup repair leaves the tree as it stands, then hold repair, then the
    limits again on the nets that break them.
 
-At the mean, the west inputs missed by up to 31 ps while the east outputs
-kept 11 to 30 ps: the port budgets are counted from a register near the
-mean at its late arrival, while the slice captures at its early one, and
-the 5% derates make about 40 ps of that. The slices are therefore clocked
-22 ps after the mean, which shares the slack between the two sides.
+The insertion delay was first taken as the slow view's
+``max_clock_tree_path``, 309 ps. The slices were then clocked about 40 ps
+early: at the mean, the west inputs missed by up to 31 ps, and hold repair
+put up to five buffers on each east output, which the east outputs then
+paid for in setup. A later aim of 22 ps only shared the miss between the
+two sides (:doc:`flat_timing` showed -33 ps on that layout). The aim now
+takes the middle of the two clock tree paths, 273 ps, which is within 9 ps
+of the slice's own mean. With it the routed top missed by 1.4 ps
+(:doc:`top_route`).

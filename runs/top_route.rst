@@ -22,59 +22,72 @@ and the floorplan check passes 89 of 89 items.
 Results
 -------
 
+The first run on tracks aimed the slices by the maximum of their clock
+tree paths and had the grid's first via stacks. The final one aims them by
+the middle of the paths (:doc:`top_clock`) and has the mended grid
+(:doc:`top_signoff`).
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Exact slices
-     - Slices on tracks
+     - On tracks, first
+     - On tracks, final
    * - Placement WNS before and after repair (ps)
      - -503.2, +32.2
      - -599.1, +20.7
+     - -603.8, +16.9
    * - WNS, TNS after the tree (ps)
      - -94.2, -26,087
      - -29.4, -2,215
+     - -2.3, -3.5
    * - Global route WNS, hold (ps)
      - not reached
      - -51.0, -3.0
+     - -33.7, -0.5
    * - Extracted WNS, hold before repair (ps)
      -
      - -41.5, +6.7
+     - -24.9, +9.0
    * - Routed WNS, TNS, hold (ps)
      -
      - -8.7, -51.1, +10.5
+     - -1.4, -2.2, +10.0
    * - Router markers
      - stopped at pin access
+     - 0
      - 0
    * - Limit violations (slew, load, fanout)
      -
      - 0
+     - 0
    * - Signal wire
      -
-     - 782,191 um, 390,483 of it on M6 and M7
-   * - Cells, core area
-     - 
-     - 38,478 after the tree, 6,717 um2
+     - 782,191 um
+     - 767,005 um, 388,658 of it on M6 and M7
+   * - Cells and their area after the tree
+     -
+     - 38,478, 6,717 um2
+     - 38,272, 6,679 um2
 
 The first route left twelve slew violations on the ``scan_en`` tree
 (434 ps against 320 ps), made by setup repair at global route. The route
 stage now repairs limits at a level with blocks only on the nets that
 break them, as the clock tree stage does, and holds the clock tree during
-setup repair. That run is the one in the table.
+setup repair.
 
-The paths that still miss are the west descriptor inputs of ``u_slice1``
-and ``u_slice3``::
+Two paths still miss, both west descriptor inputs of ``u_slice3``::
 
-   west1_desc[131] -> u_slice1/west_desc[131]   -8.7 ps
+   west3_desc[133] -> u_slice3/west_desc[133]   -1.4 ps
+   west3_desc[103] -> u_slice3/west_desc[103]   -0.8 ps
 
-A slice clocked later would meet them, but its east outputs keep only a
-few ps (+4.2 ps on ``u_slice1`` against -9.9 ps on its inputs in an ECO
-trial on the routed top), so the sum of the two is below zero and no clock
-offset of one slice meets both. A scripted ECO stage that delayed a slice's
-clock by one buffer was tried and made the worst slack -13.7 ps, since one
-buffer adds 16.5 ps, and it was taken out again. The miss is on the
-pending list. Flat timing (:doc:`flat_timing`) shows the other side of the
-same budget: the east outputs miss by up to 14.5 ps there.
+On the first layout the slices were clocked about 40 ps early, and the
+west inputs of ``u_slice1`` and ``u_slice3`` missed by up to 9.9 ps while
+hold buffers on the east outputs left those only a few ps. A scripted ECO
+stage that delayed one slice's clock by a single buffer (16.5 ps) made the
+worst slack -13.7 ps and was taken out again; the cause was the aim of the
+tree, which is now mended. The remaining miss is on the pending list.
 
 .. image:: ecmp_top_final.png
    :width: 300

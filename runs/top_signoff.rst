@@ -1,0 +1,82 @@
+First sign-off of the routed top
+================================
+
+The routed and filled top of :doc:`top_route`, with the slices merged into
+its GDS, was judged whole with ``signoff run signoff/ecmp_top.toml
+--record`` in all three modes. The slices are timed by their Liberty views
+and enter the layout checks by their LEF and GDS. The run took about
+75 minutes beside other runs; design rule checking took 40 of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Note
+   * - lock, size, design, grid, macros, placement, corners, parasitics
+     - pass
+     -
+   * - bench, coverage, equiv, rtl
+     - pass
+     - 14 runs, lines 98.9%, branches 96.1%
+   * - electrical, routing, lvs, power
+     - pass
+     - no slew, load or fanout violation; 0 router markers
+   * - slack
+     - open
+     - setup -15.3 ps in func and mbist at SS, 76 of 17,492 endpoints,
+       TNS -338 ps; hold met at every corner
+   * - structure
+     - fail
+     - ``ahb_htrans[0]`` is read by nothing
+   * - crossings
+     - fail
+     - 88 crossings of the register bridge had no entry
+   * - gatesim
+     - fail
+     - every run stopped at the first edge on a slice assertion
+   * - ir
+     - fail
+     - 6.13% on VDD and 6.12% on VSS, against 2.5%
+   * - drc
+     - fail
+     - 899 markers of M6.W.2 and 6 of V7.M7.EN.1 in the windows checked
+
+Causes and fixes
+----------------
+
+Structure and crossings had never been run at the top. ``ahb_htrans[0]``
+tells NONSEQ from SEQ, which an AHB-Lite slave without bursts does not
+need; it is allowed with that reason. The bridge's request, acknowledge
+and reset flags pass two-flop synchronizers and are listed as such, and its
+command and response words are listed as qualified data, held while the
+request or acknowledge that enables their capture is synchronized.
+
+In the gate-level runs the top's netlist starts from random values while
+the slices stay RTL. The top's registered core reset can then read high at
+the first edge, which enables the heavy list's order assertions on a list
+that no reset has cleared::
+
+   %Error: ecmp_heavy_list.sv:225: Assertion failed in ecmp_top_tb.dut.u_u_slice1.u_heavy_list.g_order[2].live_packed
+
+The testbench now turns assertions on four core cycles after power-up,
+while the core reset is still held.
+
+The M6 markers are the pads of the power grid's via stacks from M5 to M8.
+An M5 strap meets a 1.6 um M8 strap in a 0.12 x 1.6 um area, and the
+stack's M6 pad took the full 1.6 um, where M6 allows 0.64 um across its
+direction. The stacks now keep to five rows of cuts (0.51 um pads). The
+V7 enclosure markers lie on stacks cut short where an M8 strap crosses the
+end of a slice strap near the slice's edge; they were not mended.
+
+The drop is reported at one point of each slice, its centre, 30 to 43 mV
+below the supply, while the band's cells under the same mesh lose at most
+6.9 mV. The largest currents of the grid run on the slices' M5 pin shapes
+towards the middle of each slice, about 3.4 mA a strap, where the solver
+takes a slice's current. Inside a slice, every row's rails draw from its
+straps along their whole length. The grid-only analysis of the flow, with
+each slice's power spread over its straps and bumps 16 um wide at 50 um,
+gives 0.90% on VDD and 1.27% on VSS (``make ir-top``). The row on the
+pending list starts with ``tool:`` for this reason.
+
+The report lines are in ``runs/excerpts/top_signoff.txt``.
