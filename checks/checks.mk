@@ -149,10 +149,11 @@ route-gate-slice:
 route-gate-top:
 	scripts/route_gate.py ecmp_top build/ecmp_top/route/summary.rpt
 
+# The bad summary goes under a level name that no pending row can cover.
 route-gate-bad:
 	@mkdir -p build/checks
-	! scripts/route_gate.py ecmp_top tests/cases/route_summary_bad.rpt >build/checks/route_gate_bad.txt
+	! scripts/route_gate.py bad_case tests/cases/route_summary_bad.rpt >build/checks/route_gate_bad.txt
 	@cat build/checks/route_gate_bad.txt
-	@grep -q '^FAIL ecmp_top setup: ' build/checks/route_gate_bad.txt
-	@grep -q '^FAIL ecmp_top markers: 2 router markers' build/checks/route_gate_bad.txt
+	@grep -q '^FAIL bad_case setup: ' build/checks/route_gate_bad.txt
+	@grep -q '^FAIL bad_case markers: 2 router markers' build/checks/route_gate_bad.txt
 	@echo "route-gate-bad: the negative slack and the markers were caught"

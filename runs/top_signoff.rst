@@ -76,7 +76,8 @@ towards the middle of each slice, about 3.4 mA a strap, where the solver
 takes a slice's current. Inside a slice, every row's rails draw from its
 straps along their whole length. The grid-only analysis of the flow, with
 each slice's power spread over its straps and bumps 16 um wide at 50 um,
-gives 0.90% on VDD and 1.27% on VSS (``make ir-top``). The row on the
-pending list starts with ``tool:`` for this reason.
+gives 0.90% on VDD and 1.27% on VSS (``make ir-top``). How much of the
+sign-off figure a real slice would see was not found, so the row on the
+pending list gives both.
 
 The report lines are in ``runs/excerpts/top_signoff.txt``.
