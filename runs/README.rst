@@ -196,3 +196,12 @@ the paths and the cause.
      -
      - 0
      - die 143,379
+   * - :doc:`top_signoff` (second)
+     - top
+     - sign-off
+     - -3.7
+     - -6.4
+     - met
+     -
+     - 0
+     - die 143,379

@@ -1,11 +1,19 @@
-First sign-off of the routed top
-================================
+Sign-off of the routed top
+==========================
 
-The routed and filled top of :doc:`top_route`, with the slices merged into
-its GDS, was judged whole with ``signoff run signoff/ecmp_top.toml
---record`` in all three modes. The slices are timed by their Liberty views
-and enter the layout checks by their LEF and GDS. The run took about
-75 minutes beside other runs; design rule checking took 40 of them.
+The routed and filled top, with the slices merged into its GDS, was judged
+with ``signoff run signoff/ecmp_top.toml --record`` in all three modes. The
+slices are timed by their Liberty views and enter the layout checks by
+their LEF and GDS. The first run, on the first routed top of
+:doc:`top_route`, was stopped after its design rule and mutant checks,
+before the timing audits, once its failures were known. The second run is
+whole, on the final layout (commit ``dfc4a2e``).
+
+First run
+---------
+
+It took 57 minutes to the mutant check beside other runs; design rule
+checking took 40 of them.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +49,10 @@ and enter the layout checks by their LEF and GDS. The run took about
    * - drc
      - fail
      - 899 markers of M6.W.2 and 6 of V7.M7.EN.1 in the windows checked
+   * - mutants
+     - open
+     - both bars missed, on the pending list then; the bench was being
+       strengthened while the run went on
 
 Causes and fixes
 ----------------
@@ -80,4 +92,57 @@ gives 0.90% on VDD and 1.27% on VSS (``make ir-top``). How much of the
 sign-off figure a real slice would see was not found, so the row on the
 pending list gives both.
 
-The report lines are in ``runs/excerpts/top_signoff.txt``.
+Second run
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Note
+   * - lock, size, structure, design, crossings, equiv, bench, rtl,
+       placement, coverage, grid, parasitics, electrical, corners, macros,
+       power, lvs, drc
+     - pass
+     - structure and crossings with the entries above; drc on 297 of the
+       die's 1,482 windows
+   * - slack
+     - open
+     - setup -3.7 ps in func and mbist at SS, 3 of 17,492 endpoints,
+       TNS -6.4 ps; hold met at every corner
+   * - gatesim
+     - fail
+     - 22 of 24 runs pass; ``test=lists`` fails from three random starts
+       on both netlists
+   * - ir
+     - fail
+     - 7.56% on VDD and VSS, against 2.5%
+   * - mutants
+     - fail
+     - 26 of 30 caught (bar met) and control 15 of 20 (bar met); the
+       check failed only because the pending row for it was still there
+       when the run read the list
+
+The three setup misses are ``core_rst_n`` into its register
+(-3.7 ps, through three hold buffers) and two west inputs of ``u_slice0``
+(-1.4 ps)::
+
+   fail setup/func/SS: -0.00372 ns (at least 0), core_rst_n to core_rst_q$_DFF_P_/D; 3 of 17492 endpoints miss, by 0.006409 ns in all
+
+The drop rose from 6.13% to 7.56% when the via stacks from M5 to M8 were
+cut from up to fourteen rows of cuts to five, which confirms that the
+stacks into the slices carry most of it. The V7 enclosure markers of the
+first run did not come back in the windows checked.
+
+``test=lists`` stops BIST with ``mbist_en`` about 190 cycles into the
+march and then writes its tables. From random starts, at both the
+synthesized and the final netlist, slice 3 returns link 0 for bin 0 where
+the model has link 1, and later a link load and a register read return
+zero, as if the march had gone on over the tables. From all ones, and in
+the RTL from random starts, the run passes. Both netlists were proved
+equal to the RTL from reset, so a difference that the proof does not
+cover, state without a reset or the macros' contents, is the likely
+cause; it was not found. The run stays in and is on the pending list.
+
+The report lines of both runs are in ``runs/excerpts/top_signoff.txt``.
