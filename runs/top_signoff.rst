@@ -103,10 +103,10 @@ Second run
      - Note
    * - lock, size, structure, design, crossings, equiv, bench, rtl,
        placement, coverage, grid, parasitics, electrical, corners, macros,
-       power, lvs, drc
+       power, lvs, drc, routing, clocks, constrained, exceptions, sdc, goals
      - pass
      - structure and crossings with the entries above; drc on 297 of the
-       die's 1,482 windows
+       die's 1,482 windows; 787 mW at the workload
    * - slack
      - open
      - setup -3.7 ps in func and mbist at SS, 3 of 17,492 endpoints,
@@ -123,6 +123,13 @@ Second run
      - 26 of 30 caught (bar met) and control 15 of 20 (bar met); the
        check failed only because the pending row for it was still there
        when the run read the list
+   * - levels
+     - open
+     - the slice's own run says OPEN
+
+The verdict is SIGNOFF FAIL: 24 checks passed, mutants, gatesim and ir
+failed, and slack and levels are open. The run took 64 minutes beside
+other runs and wrote its figures to ``runs/signoff.csv``.
 
 The three setup misses are ``core_rst_n`` into its register
 (-3.7 ps, through three hold buffers) and two west inputs of ``u_slice0``
