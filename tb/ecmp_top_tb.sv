@@ -2073,11 +2073,13 @@ module ecmp_top_tb;
     int polls;
     int load;
 
-    // The first element of the march has written zeros to every word of the 128-word macros by cycle 128
-    // after the start, and the second writes ones from cycle 257, so a stop at about 190 leaves every bin on link 0.
+    // A whole march first leaves every word zero, whatever the macros held at power-up. The first element of
+    // the second march writes zeros to every word of the 128-word macros by cycle 128 after the start, and the
+    // second element writes ones from cycle 257, so a stop at about 190 leaves every bin on link 0.
     mbist_en <= 1'b1;
     power_on();
     wait_ready();
+    run_bist('0, 1'b0);
     write_okay(REG_MBIST_CTRL, 32'h1);
     core_cycles(190);
     mbist_en <= 1'b0;
