@@ -205,3 +205,12 @@ the paths and the cause.
      -
      - 0
      - die 143,379
+   * - :doc:`mutants`
+     - both
+     - function
+     -
+     -
+     -
+     -
+     -
+     - slice 27 of 30, top 26 of 30

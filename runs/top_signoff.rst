@@ -114,7 +114,7 @@ Second run
    * - gatesim
      - fail
      - 22 of 24 runs pass; ``test=lists`` fails from three random starts
-       on both netlists
+       on both netlists (mended in the bench, see below)
    * - ir
      - fail
      - 7.56% on VDD and VSS, against 2.5%
@@ -144,12 +144,14 @@ first run did not come back in the windows checked.
 
 ``test=lists`` stops BIST with ``mbist_en`` about 190 cycles into the
 march and then writes its tables. From random starts, at both the
-synthesized and the final netlist, slice 3 returns link 0 for bin 0 where
-the model has link 1, and later a link load and a register read return
-zero, as if the march had gone on over the tables. From all ones, and in
-the RTL from random starts, the run passes. Both netlists were proved
-equal to the RTL from reset, so a difference that the proof does not
-cover, state without a reset or the macros' contents, is the likely
-cause; it was not found. The run stays in and is on the pending list.
+synthesized and the final netlist, slice 3 returned link 0 for bin 0 where
+the model had link 1, and later a link load and a register read came back
+zero. The RTL bench, run from the same random starts
+(``+verilator+rand+reset+2``, seeds 1 to 3), failed in the same way, so the
+netlists were not at fault: the run took the macros to hold zeros after
+the stopped march, which holds only when they start at zero. A whole
+March C- now runs first, and the stopped march and its checks stay. After
+that change the RTL bench passed from random, zero and one starts, and
+``--only gatesim`` passed all 24 runs on both netlists.
 
 The report lines of both runs are in ``runs/excerpts/top_signoff.txt``.
