@@ -24,7 +24,9 @@ signoff/<level>.toml --only mutants -j 4``.
        core reset and checked against a BIST background of ones
    * - top
      - 20 of 30 (67%), control 9 of 20 (45%)
-     - 26 of 30 (86.7%), control 15 of 20 (75%)
+     - 26 of 30 (86.7%), control 15 of 20 (75%); 93.3% and 75% in the
+       run on commit ``a7daab3`` (-j 8), with 26 and 28 the only
+       survivors of the draw ``all``
      - ``test=mbist``: the cycle at which ``mbist_done`` rises after a
        planted fault; ``test=lists``: moves of bins deep in three slices'
        lists, summed and carried counts, a link's exact load;
@@ -42,7 +44,9 @@ Survivors left, with the reason no port-level test shows them:
   top's reset order hides the change, and in control 108 the first
   interval end clears the kept flags before any count is weighed.
 
-In the runs above the command's step that sets aside equivalent survivors
+In the -j 4 runs the command's step that sets aside equivalent survivors
 was stopped by the memory of other runs on the machine, so every survivor
-was counted. The slice's whole sign-off run (:doc:`slice_signoff`) still
+was counted; in the -j 8 run on commit ``a7daab3`` it ran, and survivors 0
+and 21 no longer counted. There control 110 (a link counter's dump slot
+held off) survived too. The slice's whole sign-off run (:doc:`slice_signoff`) still
 shows 24 of 30, from before the slice bench was strengthened.
