@@ -33,3 +33,8 @@ min = 875
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+[[goal]]
+# outline at 62% starting utilization, fixed at RTL freeze
+figure = "die_area_um2"
+max = 18600

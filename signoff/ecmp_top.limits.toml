@@ -74,3 +74,8 @@ max = 12
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 5000
+
+[[goal]]
+# six slice outlines, channels of at most 12 um and the band, fixed at RTL freeze
+figure = "die_area_um2"
+max = 143800
