@@ -38,6 +38,11 @@ set south_pins {
 set south_pin_pitch 0.192
 
 # power grid
+# Strap pairs every 1.8 um keep the rails' stacks to M5 close enough for
+# the slice's 0.5% of drop, and split the slice's current over enough
+# pins that the top's stacks and the pin shapes stay within its 2.5%.
+# Only every third pair reaches the south edge, since the pins and their
+# wires need the room between the straps there.
 set rail_width 0.018
 set strap_layer M5
 set strap_width 0.12
@@ -45,6 +50,8 @@ set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 1.0
 set strap_clearance 0.192
+set inner_strap_offsets {2.8 4.6}
+set pin_band_height 21.6
 
 # scan
 set scan_groups {core_clk {8 0}}
