@@ -1,7 +1,13 @@
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 PNR_HOOKS ?= tools/layout_hooks.tcl
 export PNR_HOOKS
-LAYOUT_COMMON = flow/common/setup.tcl $(PNR_HOOKS)
+# macro timing views with their slew limit on every input
+MACRO_LIBS = $(foreach macro,fakeram7_256x32 fakeregfile_128x64,build/macro_libs/$(macro).lib)
+build/macro_libs/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_limits.py
+	@mkdir -p $(@D)
+	scripts/macro_limits.py $< $@
+
+LAYOUT_COMMON = flow/common/setup.tcl $(PNR_HOOKS) $(MACRO_LIBS)
 
 # Thread count of each level's layout runs. Results follow it, so it is
 # part of every stage's inputs; a level keeps its own, so that running the

@@ -40,7 +40,7 @@ foreach corner_name $corners {
         }
     }
     foreach macro $macro_masters {
-        read_liberty {*}$corner_option $lib_dir/$macro.lib
+        read_liberty {*}$corner_option build/macro_libs/$macro.lib
     }
     foreach block $blocks {
         read_liberty {*}$corner_option build/$block/abstract/${block}_$corner_name.lib
