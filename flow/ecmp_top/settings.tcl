@@ -33,6 +33,9 @@ set strap_pitch 10.8
 set mesh_width 1.6
 set mesh_spacing 1.0
 set mesh_pitch 10.0
+# M8 crosses the slices' straps twice as often as M9 runs, since every
+# crossing is one of the via stacks that feed a slice.
+set m8_pitch 5.4
 
 # grid-only drop
 # The mesh pitch above is the widest that keeps this run's drop well under
