@@ -4,10 +4,10 @@ check_stage = $(if $(wildcard build/$(1)/final/$(1).odb),final,place)
 longest_chain = $$(awk '{ if ($$6 > n) n = $$6 } END { print n + 0 }' $(1))
 
 .PHONY: checks checks-bad scan-sim-slice scan-sim-top reset-check-slice reset-check-top \
-    flat-timing flat-timing-estimate scan-sim-bad reset-check-bad flat-timing-bad \
+    flat-timing flat-timing-estimate scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad \
     route-gate-slice route-gate-top route-gate-bad
 checks: scan-sim-slice scan-sim-top reset-check-slice reset-check-top flat-timing
-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad route-gate-bad
+checks-bad: scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad route-gate-bad
 
 # cell models
 $(CELL_MODELS)/models.f: checks/cell_models.sh
@@ -139,6 +139,24 @@ flat-timing-bad:
 	! SIGNOFF_MODE=func IN_DIR=$(FLAT_BAD) OUT_DIR=$(FLAT_BAD) $(CHECK_TIMEOUT) $(PNR) checks/flat_timing.tcl >$(FLAT_BAD)/func.log 2>&1
 	@grep -h 'missing SPEF' $(FLAT_BAD)/func.log
 	@echo "flat-timing-bad: netlists without SPEF were refused"
+
+# The func mode is timed again with a slew limit of 20 ps, which many
+# routed nets break, and the summary must fail on it.
+FLAT_LIMITS_BAD = build/checks/flat_limits_bad
+
+flat-limits-bad:
+	@for file in ecmp_slice.v ecmp_slice.spef ecmp_top.v ecmp_top.spef; do \
+	    test -f build/flat/inputs/$$file || { echo "missing build/flat/inputs/$$file, run make flat-timing first"; exit 1; }; \
+	done
+	rm -rf $(FLAT_LIMITS_BAD) && mkdir -p $(FLAT_LIMITS_BAD)
+	FLAT_MAX_TRANSITION=20 SIGNOFF_MODE=func IN_DIR=build/flat/inputs OUT_DIR=$(FLAT_LIMITS_BAD) PARASITICS=extracted \
+	    $(CHECK_TIMEOUT) $(PNR) checks/flat_timing.tcl >$(FLAT_LIMITS_BAD)/func.log 2>&1 || { tail -n 20 $(FLAT_LIMITS_BAD)/func.log; exit 1; }
+	sed 's/ violators [0-9]*$$/ violators 0/; s/wns -[0-9.]* ps tns -[0-9.]* ps/wns 1.0 ps tns 0.0 ps/' build/flat/mbist.txt >$(FLAT_LIMITS_BAD)/mbist.txt
+	sed 's/ violators [0-9]*$$/ violators 0/; s/wns -[0-9.]* ps tns -[0-9.]* ps/wns 1.0 ps tns 0.0 ps/' build/flat/shift.txt >$(FLAT_LIMITS_BAD)/shift.txt
+	! checks/flat_summary.py $(FLAT_LIMITS_BAD) extracted >$(FLAT_LIMITS_BAD)/summary.txt
+	@grep 'MISS\|^FLAT' $(FLAT_LIMITS_BAD)/summary.txt
+	@grep -q '^FLAT TIMING FAIL: .*func slow slew' $(FLAT_LIMITS_BAD)/summary.txt
+	@echo "flat-limits-bad: the slew misses failed the summary"
 
 # routed levels against the pending list
 # Router markers and negative slack of the route stage fail unless

@@ -1,47 +1,89 @@
 #!/usr/bin/env python3
+import fnmatch
 import re
 import sys
 
-LINE = re.compile(r"mode (\S+) corner (slow|fast) (setup|hold) wns (-?[0-9.]+) ps tns (-?[0-9.]+) ps$")
+SLACK = re.compile(r"mode (\S+) corner (slow|fast) (setup|hold) wns (-?[0-9.]+) ps tns (-?[0-9.]+) ps$")
+LIMIT = re.compile(r"mode (\S+) corner (slow|fast) (slew|capacitance) violators ([0-9]+)$")
 MODES = ("func", "mbist", "shift")
+CORNERS = ("slow", "fast")
+CHECKS = ("setup", "hold", "slew", "capacitance")
 
 report_dir, parasitics = sys.argv[1:]
-rows = []
+rows = {}
 for mode in MODES:
     path = f"{report_dir}/{mode}.txt"
     try:
         lines = [line.strip() for line in open(path) if line.strip()]
     except OSError as error:
         sys.exit(f"FAIL {path}: {error.strerror}")
-    seen = set()
     for line in lines:
-        match = LINE.match(line)
+        slack = SLACK.match(line)
+        limit = LIMIT.match(line)
+        match = slack or limit
         if not match or match.group(1) != mode:
             sys.exit(f"FAIL {path}: cannot read '{line}'")
-        corner, check = match.group(2), match.group(3)
-        seen.add((corner, check))
-        rows.append((mode, corner, check, float(match.group(4)), float(match.group(5))))
-    if len(seen) != 4 or len(lines) != 4:
-        sys.exit(f"FAIL {path}: {len(lines)} lines, setup and hold at both corners expected")
+        key = (mode, match.group(2), match.group(3))
+        if key in rows:
+            sys.exit(f"FAIL {path}: '{line}' given twice")
+        if slack:
+            rows[key] = (float(slack.group(4)), float(slack.group(5)))
+        else:
+            rows[key] = (int(limit.group(4)), None)
+    missing = [f"{corner} {check}" for corner in CORNERS for check in CHECKS if (mode, corner, check) not in rows]
+    if missing:
+        sys.exit(f"FAIL {path}: no line for {', '.join(missing)}")
 
-print(f"{'mode':6} {'corner':6} {'check':5} {'wns ps':>9} {'tns ps':>11}")
-for mode, corner, check, wns, tns in rows:
-    print(f"{mode:6} {corner:6} {check:5} {wns:9.1f} {tns:11.1f}")
+print(f"{'mode':6} {'corner':6} {'check':11} {'result':>24}")
+misses = []
+for mode in MODES:
+    for corner in CORNERS:
+        for check in CHECKS:
+            value, total = rows[(mode, corner, check)]
+            if check in ("setup", "hold"):
+                text = f"wns {value:.1f} ps, tns {total:.1f} ps"
+                missed = value < 0
+            else:
+                text = f"{value} violators"
+                missed = value > 0
+            print(f"{mode:6} {corner:6} {check:11} {text:>24}{'  MISS' if missed else ''}")
+            if missed:
+                misses.append((mode, corner, check))
 
-failing = [row for row in rows if row[3] < 0]
 if parasitics != "extracted":
-    print(f"NO VERDICT: {parasitics} parasitics, {len(failing)} of {len(rows)} figures negative")
+    print(f"NO VERDICT: {parasitics} parasitics, {len(misses)} of {len(rows)} figures missed")
     sys.exit(0)
-if failing:
-    # a miss stays a failure unless signoff/pending lists it under flat:timing
-    listed = []
-    try:
-        listed = [line for line in open("signoff/pending") if line.split()[:1] == ["flat:timing"]]
-    except OSError:
-        pass
-    if listed:
-        print(f"FLAT TIMING OPEN: {len(failing)} of {len(rows)} figures negative, listed as flat:timing in signoff/pending")
-        sys.exit(0)
-    print(f"FLAT TIMING FAIL: {len(failing)} of {len(rows)} figures negative")
+
+# A miss is open only where signoff/pending lists it, as flat:timing for
+# every check or flat:timing:CHECK for one, with * allowed in CHECK.
+keys = []
+try:
+    for line in open("signoff/pending"):
+        fields = line.split()
+        if fields and fields[0].startswith("flat:timing"):
+            keys.append(fields[0])
+except OSError:
+    pass
+
+
+def listed(check):
+    for key in keys:
+        parts = key.split(":")
+        if len(parts) == 2 or (len(parts) == 3 and fnmatch.fnmatch(check, parts[2])):
+            return key
+    return None
+
+
+unlisted = [miss for miss in misses if not listed(miss[2])]
+for key in keys:
+    if not any(listed(miss[2]) == key for miss in misses):
+        print(f"note: the pending row {key} covers no miss and can go")
+if unlisted:
+    names = ", ".join(" ".join(miss) for miss in unlisted)
+    print(f"FLAT TIMING FAIL: {len(misses)} of {len(rows)} figures missed, not listed in signoff/pending: {names}")
     sys.exit(1)
+if misses:
+    names = ", ".join(sorted({listed(miss[2]) for miss in misses}))
+    print(f"FLAT TIMING OPEN: {len(misses)} of {len(rows)} figures missed, listed as {names} in signoff/pending")
+    sys.exit(0)
 print("FLAT TIMING PASS")

@@ -50,6 +50,11 @@ if {!$estimated} {
     set_propagated_clock [all_clocks]
 }
 
+# A tighter slew limit lets the bad case show that a limit miss fails.
+if {[info exists ::env(FLAT_MAX_TRANSITION)]} {
+    set_max_transition $::env(FLAT_MAX_TRANSITION) [current_design]
+}
+
 # unannotated nets
 # A SPEF whose names do not match the netlist leaves nets without wires and
 # gives slack that is too good, so a net that drives a load must be
@@ -90,6 +95,30 @@ foreach corner {slow fast} {
             > $out_dir/${mode}_${corner}_$check.rpt
     }
 }
-report_check_types -max_slew -max_capacitance -violators > $out_dir/${mode}_limits.rpt
+
+# slew and capacitance limits
+# Each corner's violators are counted from its own report. The count over
+# all corners must agree with them, so that a report that cannot be read
+# fails the check instead of passing it.
+set corner_counts {}
+foreach corner {slow fast} {
+    set report $out_dir/${mode}_${corner}_limits.rpt
+    foreach {limit option} {slew -max_slew capacitance -max_capacitance} {
+        report_check_types $option -violators -corner $corner -digits 1 > $report.$limit
+        set file [open $report.$limit]
+        set violators [regexp -all -line {\(VIOLATED\)} [read $file]]
+        close $file
+        dict set corner_counts $corner $limit $violators
+        puts $summary [format "mode %s corner %s %s violators %d" $mode $corner $limit $violators]
+    }
+    exec cat $report.slew $report.capacitance > $report
+    file delete $report.slew $report.capacitance
+}
+foreach {limit total} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
+    set counted [expr {[dict get $corner_counts slow $limit] + [dict get $corner_counts fast $limit]}]
+    if {($total > 0) != ($counted > 0)} {
+        error "$total $limit violators over all corners, but $counted in the corners' reports"
+    }
+}
 close $summary
 puts [exec cat $out_dir/$mode.txt]
