@@ -5,7 +5,7 @@ longest_chain = $$(awk '{ if ($$6 > n) n = $$6 } END { print n + 0 }' $(1))
 
 .PHONY: checks checks-bad scan-sim-slice scan-sim-top reset-check-slice reset-check-top \
     flat-timing flat-timing-estimate scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad \
-    route-gate-slice route-gate-top route-gate-bad
+    route-gate-slice route-gate-top route-gate-bad level-paths
 checks: scan-sim-slice scan-sim-top reset-check-slice reset-check-top flat-timing
 checks-bad: scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad route-gate-bad
 
@@ -175,3 +175,30 @@ route-gate-bad:
 	@grep -q '^FAIL bad_case setup: ' build/checks/route_gate_bad.txt
 	@grep -q '^FAIL bad_case markers: 2 router markers' build/checks/route_gate_bad.txt
 	@echo "route-gate-bad: the negative slack and the markers were caught"
+
+# worst flat paths at each level
+# The flat run picks the worst paths of func and shift, and each path is
+# timed again in the top on the slices' views and in the slice alone, one
+# corner a session. Figures only, no verdict.
+LEVEL_PATHS = build/level_paths
+LEVEL_PATH_MODES = func shift
+
+level-paths:
+	@for file in ecmp_slice.v ecmp_slice.spef ecmp_top.v ecmp_top.spef; do \
+	    test -f build/flat/inputs/$$file || { echo "missing build/flat/inputs/$$file, run make flat-timing first"; exit 1; }; \
+	done
+	@mkdir -p $(LEVEL_PATHS)
+	for mode in $(LEVEL_PATH_MODES); do \
+	    SIGNOFF_MODE=$$mode LEVEL_VIEW=flat IN_DIR=build/flat/inputs PATHS=$(LEVEL_PATHS)/$${mode}_paths.txt \
+	        $(CHECK_TIMEOUT) $(PNR) checks/level_paths.tcl >$(LEVEL_PATHS)/$${mode}_flat.log 2>&1 || { tail -n 20 $(LEVEL_PATHS)/$${mode}_flat.log; exit 1; }; \
+	    for corner in slow fast; do \
+	        for view in top slice; do \
+	            SIGNOFF_MODE=$$mode LEVEL_VIEW=$$view LEVEL=ecmp_$$view CORNER=$$corner PATHS=$(LEVEL_PATHS)/$${mode}_paths.txt \
+	                OUT=$(LEVEL_PATHS)/$${mode}_$${view}_$$corner.txt $(CHECK_TIMEOUT) $(PNR) checks/level_paths.tcl \
+	                >$(LEVEL_PATHS)/$${mode}_$${view}_$$corner.log 2>&1 || { tail -n 20 $(LEVEL_PATHS)/$${mode}_$${view}_$$corner.log; exit 1; }; \
+	        done; \
+	    done; \
+	done
+	checks/level_table.py $(LEVEL_PATHS) $(LEVEL_PATH_MODES) >$(LEVEL_PATHS)/table.txt || { cat $(LEVEL_PATHS)/table.txt; exit 1; }
+	@cat $(LEVEL_PATHS)/table.txt
+

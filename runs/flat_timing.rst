@@ -14,22 +14,34 @@ driven net was annotated. The run is on the layouts of commit ``dfc4a2e``
    * - Mode
      - Setup, slow (ps)
      - Setup TNS (ps)
+     - Hold, slow (ps)
+     - Setup, fast (ps)
      - Hold, fast (ps)
    * - func
      - -6.2
      - -39.9
+     - +19.8
+     - +89.0
      - +1.6
    * - mbist
      - -6.2
      - -39.9
+     - +19.8
+     - +89.0
      - +1.6
    * - shift
      - +4,959.8
      - 0
+     - +19.8
+     - +5,426.2
      - +1.6
 
-The figures are negative, so the check reports FLAT TIMING OPEN only
-because ``flat:timing`` stands on the pending list. The worst setup path
+No pin breaks a slew or capacitance limit of the libraries in any mode at
+either corner (0 violators in all 12 counts).
+
+The setup figures are negative, so the check reports FLAT TIMING OPEN only
+because ``flat:timing:setup`` stands on the pending list. A hold or limit
+miss would fail it. The worst setup path
 runs from the top's ``mbist_done`` register to its port. Flat, the port
 budgets count from the register nearest the mean of all registers, which
 is a slice register, where the top alone counts from one of its own::
@@ -41,14 +53,94 @@ is a slice register, where the top alone counts from one of its own::
 The next paths are the west inputs of ``u_slice3`` (-3.5 ps), which the top
 alone also misses (:doc:`top_route`), and the east outputs of ``u_slice5``
 (-2.2 ps). Hold is worst on the west inputs of ``u_slice3`` at the fast
-corner (+1.6 ps). Paths wholly inside a slice were not reported apart, so
-the flat run was not compared with the slice's own sign-off path by path.
+corner (+1.6 ps).
 
 Before the slices were aimed by the middle of their clock tree paths
 (:doc:`top_clock`), the same check gave -14.5 ps (TNS -1,195.6 ps) and
 then, with the mended grid, -33.0 ps, on the east outputs through up to
 five hold buffers and on ``mbist_done``, and hold -1.6 ps on
 ``core_rst_n``.
+
+Paths at each level
+-------------------
+
+``make level-paths`` takes the eight worst flat paths of each check and
+corner in func and shift, and the four worst that lie wholly inside a
+slice, and times each of them again in the top on the slices' views and
+in the slice alone, each corner in a session of its own. A path into a
+slice ends at the slice pin in the top and starts at the slice port in
+the slice, and a path out of it the other way round. The table gives the
+worst path of each kind in func (slack in ps; shift gives the same hold
+figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12
+
+   * - Path
+     - Check
+     - Flat
+     - Top on views
+     - Slice alone
+   * - ``mbist_done`` register to its port
+     - setup, slow
+     - -6.2
+     - +22.5
+     -
+   * - ``west3_desc[133]`` to ``u_slice3/west_handle_q[7]``
+     - setup, slow
+     - -3.5
+     - -1.7
+     - +64.2
+   * - ``u_slice5/east_result[54]`` to ``east5_result[54]``
+     - setup, slow
+     - -2.2
+     - +4.7
+     - +145.6
+   * - ``u_slice3/move_arm_q`` to ``u_move_watch.commit_pending``
+     - setup, slow
+     - +4.7
+     -
+     - +4.7
+   * - ``u_move_engine.weight_sum[1]`` to ``projected[1292]`` (SI)
+     - hold, slow
+     - +19.8
+     - +19.8
+     -
+   * - ``west3_desc[127]`` to ``u_slice3/west_handle_q[1]``
+     - hold, fast
+     - +1.6
+     - +9.9
+     - +23.9
+   * - ``u_slice3/u_heavy_list.live[28][38]`` to ``live[28][36]`` (SI)
+     - hold, fast
+     - +12.7
+     -
+     - +12.7
+
+All three figures come from the layout tool's timer on the levels' own
+extraction (the slice alone reads +4.7 ps, as its route summary does,
+where its sign-off run reads +19.9 ps). Paths inside a slice have the same
+slack flat and alone, to 0.1 ps, at both corners and for setup and hold. The slice's tree is fed from one
+pin, so everything above that pin is common to both ends of such a path
+and is taken back as reconvergence pessimism. The 4 to 6 ps by which hold
+inside a block can read worse flat did not appear here.
+
+Paths across a slice edge differ by the point from which the port delays
+count. Flat, ``at_mean_arrival`` takes the mean over all registers, the
+slices' included, which is 340.4 ps at the fast corner. The top alone
+takes it over its own registers, 348.7 ps. Every west input of
+``u_slice3`` therefore reads 8.3 ps better in hold on the views than flat,
+and the path's other figures agree::
+
+   flat   west3_desc[127] in 341.5, rebuffer16635 358.3, required 424.5, slack 1.6
+   views  west3_desc[127] in 349.7, rebuffer16635 366.6, slice pin 366.8,
+          hold constraint 107.4 at a clock slew of 35.0, slack 9.9
+
+At the slow corner the same shift is 1.8 ps for the west inputs and 6.9 ps
+for the east outputs, in setup. The slice alone counts its ports from its
+own registers' mean with the budgets of the specification, so its figures
+only show how much of the budget the slice leaves.
 
 The report lines are in
 ``runs/excerpts/flat_timing.txt``.
