@@ -5,9 +5,9 @@ longest_chain = $$(awk '{ if ($$6 > n) n = $$6 } END { print n + 0 }' $(1))
 
 .PHONY: checks checks-bad scan-sim-slice scan-sim-top reset-check-slice reset-check-top \
     flat-timing flat-timing-estimate scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad \
-    route-gate-slice route-gate-top route-gate-bad level-paths
+    route-gate-slice route-gate-top route-gate-bad level-paths views-driver-bad
 checks: scan-sim-slice scan-sim-top reset-check-slice reset-check-top flat-timing
-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad route-gate-bad
+checks-bad: scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad route-gate-bad views-driver-bad
 
 # cell models
 $(CELL_MODELS)/models.f: checks/cell_models.sh
@@ -202,3 +202,11 @@ level-paths:
 	checks/level_table.py $(LEVEL_PATHS) $(LEVEL_PATH_MODES) >$(LEVEL_PATHS)/table.txt || { cat $(LEVEL_PATHS)/table.txt; exit 1; }
 	@cat $(LEVEL_PATHS)/table.txt
 
+# The view script run with the port driver left in the constraints must
+# stop before it writes anything.
+views-driver-bad:
+	@mkdir -p build/checks
+	! TIMING_VIEWS=0 LEVEL=ecmp_slice CORNER=fast ABSTRACT_SOURCE=route $(CHECK_TIMEOUT) $(PNR) flow/common/abstract.tcl \
+	    >build/checks/views_driver_bad.log 2>&1
+	@grep -h 'would be written with' build/checks/views_driver_bad.log
+	@echo "views-driver-bad: the port drivers were refused"

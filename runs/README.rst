@@ -187,6 +187,15 @@ the paths and the cause.
      -
      -
      -
+   * - :doc:`timing_views`
+     - both
+     - timing views
+     -
+     -
+     - +9.9 (views), +1.6 (flat)
+     -
+     -
+     -
    * - :doc:`top_signoff` (first)
      - top
      - sign-off

@@ -3,10 +3,27 @@ source [file dirname [info script]]/setup.tcl
 # Views are written from an SDC without the port driver, one corner per
 # session, because a second corner in the session gives every view the
 # slow clock-to-output.
-set ::env(TIMING_VIEWS) 1
+if {![info exists ::env(TIMING_VIEWS)]} {
+    set ::env(TIMING_VIEWS) 1
+}
 set source $::env(ABSTRACT_SOURCE)
 set ::clock_tree_built [expr {$source in {cts route final}}]
 read_stage $source
+
+# no port driver
+# The session's constraints are written out and searched before anything
+# is saved. A caller that sets TIMING_VIEWS=0 gets the driver and must stop
+# here.
+set scratch [file tempfile sdc_path .sdc]
+close $scratch
+write_sdc $sdc_path
+set file [open $sdc_path]
+set drivers [regexp -all -line {^set_driving_cell } [read $file]]
+close $file
+file delete $sdc_path
+if {$drivers} {
+    error "the $corner view would be written with $drivers port drivers"
+}
 
 set abstract_dir [stage_dir abstract]
 file mkdir $abstract_dir
