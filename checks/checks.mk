@@ -5,7 +5,7 @@ longest_chain = $$(awk '{ if ($$6 > n) n = $$6 } END { print n + 0 }' $(1))
 
 .PHONY: checks checks-bad scan-sim-slice scan-sim-top reset-check-slice reset-check-top \
     flat-timing flat-timing-estimate scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad \
-    route-gate-slice route-gate-top route-gate-bad level-paths views-driver-bad
+    route-gate-slice route-gate-top route-gate-bad level-paths added-cells views-driver-bad
 checks: scan-sim-slice scan-sim-top reset-check-slice reset-check-top flat-timing
 checks-bad: scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad route-gate-bad views-driver-bad
 
@@ -201,6 +201,20 @@ level-paths:
 	done
 	checks/level_table.py $(LEVEL_PATHS) $(LEVEL_PATH_MODES) >$(LEVEL_PATHS)/table.txt || { cat $(LEVEL_PATHS)/table.txt; exit 1; }
 	@cat $(LEVEL_PATHS)/table.txt
+
+# cells that the layout added to the slice, and the clock arrivals at the
+# ends of its hold buffer chains. Figures only, no verdict.
+ADDED_CELLS = build/ecmp_slice/added_cells
+
+added-cells:
+	@mkdir -p $(ADDED_CELLS)
+	scripts/added_cells.py build ecmp_slice $(ADDED_CELLS)/chains.txt >$(ADDED_CELLS)/cells.txt || { cat $(ADDED_CELLS)/cells.txt; exit 1; }
+	@cat $(ADDED_CELLS)/cells.txt
+	for corner in fast slow; do \
+	    LEVEL=ecmp_slice CORNER=$$corner CHAINS=$(ADDED_CELLS)/chains.txt $(CHECK_TIMEOUT) $(PNR) scripts/hold_clocks.tcl \
+	        >$(ADDED_CELLS)/clocks_$$corner.log 2>&1 || { tail -n 20 $(ADDED_CELLS)/clocks_$$corner.log; exit 1; }; \
+	done
+	@grep -h '^corner \|^macro \|^register \|^macro input ' $(ADDED_CELLS)/clocks_fast.log $(ADDED_CELLS)/clocks_slow.log
 
 # The view script run with the port driver left in the constraints must
 # stop before it writes anything.

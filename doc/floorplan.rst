@@ -230,10 +230,11 @@ allows, and its slew at the registers is aimed at 55 ps against the limit
 of 60 ps. The macros' clock pins are taken off the clock net before the
 tree is built, because the builder would give them a tree of their own.
 Afterwards each macro gets a ``BUFx6f`` of its own, driven from the net
-above the nearest leaf buffer, which gives it about the latency of the
-registers. A macro clock pin loads 25 fF, as much as fifty flops, so the
-buffer stands next to a VDD strap, where its current has the shortest way
-along the rails.
+above the nearest leaf buffer. That puts the register files' clock pins 20
+to 29 ps after the registers that feed them at the fast corner and 39 to
+49 ps after them at the slow one (runs/added_cells.rst). A macro clock pin
+loads 25 fF, as much as fifty flops, so the buffer stands next to a VDD
+strap, where its current has the shortest way along the rails.
 
 Once the tree stands, the constraints are read again, so that the port
 budgets count from the tree's mean arrival. Setup and hold are then

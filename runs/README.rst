@@ -196,6 +196,15 @@ the paths and the cause.
      -
      -
      -
+   * - :doc:`added_cells`
+     - slice
+     - all stages
+     -
+     -
+     -
+     -
+     -
+     - cells 44,839 to 54,588
    * - :doc:`top_signoff` (first)
      - top
      - sign-off
