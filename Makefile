@@ -39,3 +39,9 @@ FORCE:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# whole sign-off of both levels, then the project's own checks, with a
+# verdict line for each (not part of continuous integration)
+.PHONY: signoff
+signoff: final-slice final-top handoff
+	scripts/signoff.sh

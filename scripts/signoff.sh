@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/signoff_all
+mkdir -p "$log_dir"
+levels=${SIGNOFF_LEVELS-ecmp_slice ecmp_top}
+checks=${SIGNOFF_CHECKS-scan-sim-slice scan-sim-top reset-check-slice reset-check-top flat-timing check-floorplan}
+verdicts=()
+
+# whole sign-off runs, one level at a time
+# SIGNOFF_ARGS passes options to every run, such as --only for a short trial.
+for level in $levels; do
+  out=build/signoff_all/$level
+  echo "== signoff run signoff/$level.toml ${SIGNOFF_ARGS:-}"
+  signoff run "signoff/$level.toml" --out "$out" ${SIGNOFF_ARGS:-} >"$log_dir/$level.log" 2>&1
+  status=$?
+  tail -n 5 "$log_dir/$level.log"
+  verdict=$(grep -Eo '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log_dir/$level.log" | tail -n 1)
+  if [ -z "$verdict" ]; then
+    verdict="SIGNOFF ERROR (no verdict line, exit $status)"
+  elif [ "$verdict" = "SIGNOFF PASS" ] && [ $status -ne 0 ]; then
+    verdict="SIGNOFF ERROR (PASS with exit $status)"
+  fi
+  verdicts+=("$level: $verdict")
+done
+
+# the project's own checks
+# Flat timing gives its own verdict line, OPEN where signoff/pending lists
+# the miss; the other checks pass or fail.
+for check in $checks; do
+  echo "== make $check"
+  make --no-print-directory "$check" >"$log_dir/$check.log" 2>&1
+  status=$?
+  tail -n 3 "$log_dir/$check.log"
+  if [ "$check" = flat-timing ]; then
+    verdict=$(grep -Eo '^FLAT TIMING (PASS|OPEN|FAIL)' "$log_dir/$check.log" | tail -n 1)
+    verdict=${verdict#FLAT TIMING }
+    if [ -z "$verdict" ]; then
+      verdict="FAIL (no verdict line, exit $status)"
+    elif [ "$verdict" != FAIL ] && [ $status -ne 0 ]; then
+      verdict="FAIL (exit $status)"
+    fi
+  elif [ $status -eq 0 ]; then
+    verdict=PASS
+  else
+    verdict="FAIL (exit $status)"
+  fi
+  verdicts+=("$check: $verdict")
+done
+
+echo "== verdicts, logs in $log_dir"
+failed=0
+for line in "${verdicts[@]}"; do
+  echo "$line"
+  case $line in
+    *": SIGNOFF PASS" | *": PASS") ;;
+    *) failed=$((failed + 1)) ;;
+  esac
+done
+[ $failed -eq 0 ]
