@@ -25,9 +25,8 @@ The constraints set the driver only where ``TIMING_VIEWS`` is unset or 0,
 and the view script sets it to 1 before it reads them. The script now also
 writes the session's constraints out before it saves anything and stops
 when they still hold a ``set_driving_cell``. ``make views-driver-bad`` runs
-it with ``TIMING_VIEWS=0`` and must see it stop::
-
-   Error: abstract.tcl, 26 the fast view would be written with 341 port drivers
+it with ``TIMING_VIEWS=0`` and must see it stop, which it does with "the
+fast view would be written with 341 port drivers".
 
 To see what the driver would change, the slice's fast view was written
 twice more in scratch sessions from the routed slice and its fast
