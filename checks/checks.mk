@@ -151,8 +151,8 @@ flat-limits-bad:
 	rm -rf $(FLAT_LIMITS_BAD) && mkdir -p $(FLAT_LIMITS_BAD)
 	FLAT_MAX_TRANSITION=20 SIGNOFF_MODE=func IN_DIR=build/flat/inputs OUT_DIR=$(FLAT_LIMITS_BAD) PARASITICS=extracted \
 	    $(CHECK_TIMEOUT) $(PNR) checks/flat_timing.tcl >$(FLAT_LIMITS_BAD)/func.log 2>&1 || { tail -n 20 $(FLAT_LIMITS_BAD)/func.log; exit 1; }
-	sed 's/ violators [0-9]*$$/ violators 0/; s/wns -[0-9.]* ps tns -[0-9.]* ps/wns 1.0 ps tns 0.0 ps/' build/flat/mbist.txt >$(FLAT_LIMITS_BAD)/mbist.txt
-	sed 's/ violators [0-9]*$$/ violators 0/; s/wns -[0-9.]* ps tns -[0-9.]* ps/wns 1.0 ps tns 0.0 ps/' build/flat/shift.txt >$(FLAT_LIMITS_BAD)/shift.txt
+	sed 's/ violators [0-9]*\( worst [0-9.]* ps\)\{0,1\}$$/ violators 0\1/; s/wns -[0-9.]* ps tns -[0-9.]* ps/wns 1.0 ps tns 0.0 ps/' build/flat/mbist.txt >$(FLAT_LIMITS_BAD)/mbist.txt
+	sed 's/ violators [0-9]*\( worst [0-9.]* ps\)\{0,1\}$$/ violators 0\1/; s/wns -[0-9.]* ps tns -[0-9.]* ps/wns 1.0 ps tns 0.0 ps/' build/flat/shift.txt >$(FLAT_LIMITS_BAD)/shift.txt
 	! checks/flat_summary.py $(FLAT_LIMITS_BAD) extracted >$(FLAT_LIMITS_BAD)/summary.txt
 	@grep 'MISS\|^FLAT' $(FLAT_LIMITS_BAD)/summary.txt
 	@grep -q '^FLAT TIMING FAIL: .*func slow slew' $(FLAT_LIMITS_BAD)/summary.txt

@@ -5,9 +5,11 @@ import sys
 
 SLACK = re.compile(r"mode (\S+) corner (slow|fast) (setup|hold) wns (-?[0-9.]+) ps tns (-?[0-9.]+) ps$")
 LIMIT = re.compile(r"mode (\S+) corner (slow|fast) (slew|capacitance) violators ([0-9]+)$")
+MACRO = re.compile(r"mode (\S+) corner (any) (macro_slew) violators ([0-9]+) worst ([0-9.]+) ps$")
 MODES = ("func", "mbist", "shift")
 CORNERS = ("slow", "fast")
 CHECKS = ("setup", "hold", "slew", "capacitance")
+ROWS = [(corner, check) for corner in CORNERS for check in CHECKS] + [("any", "macro_slew")]
 
 report_dir, parasitics = sys.argv[1:]
 rows = {}
@@ -19,7 +21,7 @@ for mode in MODES:
         sys.exit(f"FAIL {path}: {error.strerror}")
     for line in lines:
         slack = SLACK.match(line)
-        limit = LIMIT.match(line)
+        limit = LIMIT.match(line) or MACRO.match(line)
         match = slack or limit
         if not match or match.group(1) != mode:
             sys.exit(f"FAIL {path}: cannot read '{line}'")
@@ -30,32 +32,32 @@ for mode in MODES:
             rows[key] = (float(slack.group(4)), float(slack.group(5)))
         else:
             rows[key] = (int(limit.group(4)), None)
-    missing = [f"{corner} {check}" for corner in CORNERS for check in CHECKS if (mode, corner, check) not in rows]
+    missing = [f"{corner} {check}" for corner, check in ROWS if (mode, corner, check) not in rows]
     if missing:
         sys.exit(f"FAIL {path}: no line for {', '.join(missing)}")
 
 print(f"{'mode':6} {'corner':6} {'check':11} {'result':>24}")
 misses = []
 for mode in MODES:
-    for corner in CORNERS:
-        for check in CHECKS:
-            value, total = rows[(mode, corner, check)]
-            if check in ("setup", "hold"):
-                text = f"wns {value:.1f} ps, tns {total:.1f} ps"
-                missed = value < 0
-            else:
-                text = f"{value} violators"
-                missed = value > 0
-            print(f"{mode:6} {corner:6} {check:11} {text:>24}{'  MISS' if missed else ''}")
-            if missed:
-                misses.append((mode, corner, check))
+    for corner, check in ROWS:
+        value, total = rows[(mode, corner, check)]
+        if check in ("setup", "hold"):
+            text = f"wns {value:.1f} ps, tns {total:.1f} ps"
+            missed = value < 0
+        else:
+            text = f"{value} violators"
+            missed = value > 0
+        print(f"{mode:6} {corner:6} {check:11} {text:>24}{'  MISS' if missed else ''}")
+        if missed:
+            misses.append((mode, corner, check))
 
 if parasitics != "extracted":
     print(f"NO VERDICT: {parasitics} parasitics, {len(misses)} of {len(rows)} figures missed")
     sys.exit(0)
 
 # A miss is open only where signoff/pending lists it, as flat:timing for
-# every check or flat:timing:CHECK for one, with * allowed in CHECK.
+# every check or flat:timing:CHECK for one (setup, hold, slew, capacitance
+# or macro_slew), with * allowed in CHECK.
 keys = []
 try:
     for line in open("signoff/pending"):

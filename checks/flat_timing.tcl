@@ -120,5 +120,40 @@ foreach {limit total} [list slew [sta::max_slew_violation_count] capacitance [st
         error "$total $limit violators over all corners, but $counted in the corners' reports"
     }
 }
+
+# macro input slews
+# The timer holds no macro pin to a slew limit, because the macros'
+# libraries give only a default_max_transition, so their inputs are held
+# to it here. The property gives the worse of the two corners.
+set macro_report [open $out_dir/${mode}_macro_slew.rpt w]
+set macro_violators 0
+set worst_slew 0.0
+foreach macro {fakeram7_256x32 fakeregfile_128x64} {
+    set file [open $platform/lib/NLDM/$macro.lib]
+    set text [read $file]
+    close $file
+    if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> limit]
+        || ![regexp {time_unit\s*:\s*"1(ns|ps)"} $text -> unit]} {
+        error "no default_max_transition or time unit in $macro.lib"
+    }
+    set limit [expr {$unit eq "ns" ? $limit * 1000.0 : $limit}]
+    set cells [get_cells -hierarchical -filter "ref_name == $macro"]
+    if {![llength $cells]} {
+        error "no instance of $macro"
+    }
+    foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            error "no slew at [get_full_name $pin]"
+        }
+        set worst_slew [expr {max($worst_slew, $slew)}]
+        if {$slew > $limit} {
+            incr macro_violators
+            puts $macro_report [format "%s %.1f ps, limit %.1f ps" [get_full_name $pin] $slew $limit]
+        }
+    }
+}
+close $macro_report
+puts $summary [format "mode %s corner any macro_slew violators %d worst %.1f ps" $mode $macro_violators $worst_slew]
 close $summary
 puts [exec cat $out_dir/$mode.txt]

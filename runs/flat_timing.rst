@@ -36,12 +36,39 @@ driven net was annotated. The run is on the layouts of commit ``dfc4a2e``
      - +5,426.2
      - +1.6
 
-No pin breaks a slew or capacitance limit of the libraries in any mode at
-either corner (0 violators in all 12 counts).
+No cell pin breaks a slew or capacitance limit of the libraries in any
+mode at either corner (0 violators in all 12 counts). The macro inputs
+are another matter. The timer holds no macro pin to a slew limit, and the
+macros' libraries give only a ``default_max_transition`` of 227 ps, which
+816 register file inputs exceed, 136 in each slice, the same in every
+mode:
 
-The setup figures are negative, so the check reports FLAT TIMING OPEN only
-because ``flat:timing:setup`` stands on the pending list. A hold or limit
-miss would fail it. The worst setup path
+.. list-table::
+   :header-rows: 1
+
+   * - Register file pins of a slice
+     - Above 227 ps
+   * - ``wdata_in``
+     - 101
+   * - ``raddr_in``
+     - 24
+   * - ``waddr_in``
+     - 10
+   * - ``ren_in``
+     - 1
+
+The worst is ``raddr_in[1]`` of ``g_counter[7]``, 573.0 ps at the slow
+corner. Its net runs from one ``BUFx4f`` (211.1 ps at its output, 84.6 fF)
+to the register files along the slice, with 254.2 ps of wire delay, and
+setup into the macro is still met by 154.0 ps in the slice alone. The slice's repair never saw
+these nets, because no limit applies to their loads, and the sign-off
+run's electrical check passed them as well. The count stands on the
+pending list as ``flat:timing:macro_slew``.
+
+The setup figures and the macro slews miss, so the check reports FLAT
+TIMING OPEN only because ``flat:timing:setup`` and
+``flat:timing:macro_slew`` stand on the pending list. A hold miss or a
+cell limit miss would fail it. The worst setup path
 runs from the top's ``mbist_done`` register to its port. Flat, the port
 budgets count from the register nearest the mean of all registers, which
 is a slice register, where the top alone counts from one of its own::
