@@ -76,11 +76,12 @@ their master. The figures are from the stage databases of commit
      - 3,262 (141,990)
 
 The scan stages add no cell, since the scan flops replace the plain ones
-under the same names. Of the 9,749 cells added by routing, hold buffers
-are 3,427 and repair buffers 4,453. Repair also rebuilt 4,203 synthesized
-gates as 4,435 new ones, so its remapping adds only 232 cells. The clock
-tree has 543 buffers and 11 macro clock buffers, the ports 335 input and
-219 output buffers, and 511 of the tie cells hold constant inputs of the
+under the same names. Of the 9,749 cells that the slice has gained by
+routing, 3,427 are hold buffers and 4,453 repair buffers. By then 4,203
+synthesized cells are gone and 4,435 remapped ones have come in, so the
+logic rebuilt by repair adds only 232 cells. The clock tree has 543
+buffers and 11 macro clock buffers, the ports 335 input and 219 output
+buffers, and 511 of the tie cells hold the write mask inputs of the
 register file macros.
 
 Hold buffers
