@@ -11,9 +11,9 @@ One corner a session
 --------------------
 
 ``flow/layout.mk`` starts a session of its own for each corner, and each
-loads the cell libraries of that corner alone, as the logs of the current
-views show: 15 libraries of the corner and none of another in each of the
-six logs, and in the top's sessions the slice view of the same corner.
+loads the cell libraries of that corner alone. Each of the six logs of the
+current views reads 15 libraries of its corner and none of another, and
+each of the top's reads the slice view of the same corner.
 The fast view's clock-to-output of ``east_valid`` at its smallest table
 point is 263.2 ps, against 326.8 ps in the typical view and 440.4 ps in
 the slow one, so no view carries another corner's delays.
@@ -35,9 +35,8 @@ the two sessions differ as expected (with the driver the clock port arrives
 5.4 ps later, and a ``west_valid`` setup path has 192.1 ps of slack
 against 197.6 ps), but the two views do not. Their 3,104 timing tables are
 equal to the last digit, and only pin capacitances differ, in the sixth
-decimal. The view writer of the layout tool indexes each arc by the slew
-at the pin and leaves the driver out, so the views have not depended on
-it, and the check keeps them from doing so with another writer.
+decimal. With this layout tool the views have therefore never depended
+on the driver, and the check keeps it so should the view writer change.
 
 .. list-table::
    :header-rows: 1
@@ -92,14 +91,14 @@ again in the top on the fast views. The worst are the west inputs of
      - +14.2
 
 The views read every one of these 8.3 to 8.4 ps better. The whole
-difference is in the point from which the input delays count, the mean
-arrival of the registers: flat it is 340.4 ps, over all registers with the
-slices', and in the top alone 348.7 ps, over the top's own. From the port
-on, the two agree: the path reaches ``rebuffer16635`` 16.8 ps after the
-port flat and 16.9 ps on the views, and the view's hold constraint of
-107.4 ps at a clock slew of 35.0 ps equals the slice's own clock path to
-the register (170.1 ps) less its data path from the pin (67.6 ps) plus the
-register's hold time (4.9 ps).
+difference lies in the point from which the input delays count, which is
+the mean arrival of the registers. Flat it is 340.4 ps, taken over all
+registers with the slices', and in the top alone it is 348.7 ps, taken over
+the top's own. From the port on the two agree. The path reaches
+``rebuffer16635`` 16.8 ps after the port flat and 16.9 ps on the views,
+and the view's hold constraint of 107.4 ps at a clock slew of 35.0 ps
+equals the slice's own clock path to the register (170.1 ps) less its
+data path from the pin (67.6 ps) plus the register's hold time (4.9 ps).
 The views therefore hide no hold miss at the slice pins, and the 8.3 ps
 belong to the port budgets, which the top and flat timing count from
 different registers.
