@@ -183,10 +183,12 @@ The register file's 50 ps hold time comes on top of the 24 ps by which its
 clock is later, so short write paths into it are padded. The SRAM is
 clocked 9 ps after its registers and has no hold buffer.
 
-The hold slack after routing is well above the 10 ps margin at every
-chain end. The clock tree stage repairs hold on placement estimates and
-the route stage again on global routes, and both read hold worse than the
-extraction does, so a part of the 3,427 buffers is surplus.
+The hold slack after routing is above the 10 ps margin at every chain
+end, and by more than one buffer's delay (12 to 17 ps at the fast corner)
+at many of them, the scan hops having 28.0 ps on average. The clock tree
+stage repairs hold on placement estimates and the route stage again on
+global routes, and both read hold worse than the extraction does, so a
+part of the 3,427 buffers is surplus.
 
 Clock plan and fix
 ------------------
@@ -199,8 +201,9 @@ on that count alone: write paths into the macros would lose about 45 ps of
 setup at the slow corner (worst now +81.7 ps, ``g_counter[7]``), and the
 read paths gain as much (worst now +53.5 ps, ``g_counter[6]``).
 
-The fix that would be taken is in the clock tree stage, not in the tree
-builder: a ``BUFx12f`` in place of the ``BUFx6f`` for each register file,
+Should the macros be brought onto the registers' time all the same, the
+fix would be taken in the clock tree stage, not in the tree builder, with
+a ``BUFx12f`` in place of the ``BUFx6f`` for each register file,
 still beside its strap, so that the stronger buffer takes up the delay of
 the 50 fF load. That is expected to bring the macro pins close to the
 arrival of the registers at both corners and to remove up to 115 hold
