@@ -184,7 +184,7 @@ clock is later, so short write paths into it are padded. The SRAM is
 clocked 9 ps after its registers and has no hold buffer.
 
 The hold slack after routing is above the 10 ps margin at every chain
-end, and by more than one buffer's delay (12 to 17 ps at the fast corner)
+end, and by more than one buffer's delay (12 to 22 ps at the fast corner)
 at many of them, the scan hops having 28.0 ps on average. The clock tree
 stage repairs hold on placement estimates and the route stage again on
 global routes, and both read hold worse than the extraction does, so a
