@@ -4,10 +4,10 @@ check_stage = $(if $(wildcard build/$(1)/final/$(1).odb),final,place)
 longest_chain = $$(awk '{ if ($$6 > n) n = $$6 } END { print n + 0 }' $(1))
 
 .PHONY: checks checks-bad scan-sim-slice scan-sim-top reset-check-slice reset-check-top \
-    flat-timing flat-timing-estimate scan-sim-bad reset-check-bad flat-timing-bad \
-    route-gate-slice route-gate-top route-gate-bad
+    flat-timing flat-timing-estimate scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad \
+    route-gate-slice route-gate-top route-gate-bad level-paths added-cells views-driver-bad
 checks: scan-sim-slice scan-sim-top reset-check-slice reset-check-top flat-timing
-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad route-gate-bad
+checks-bad: scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad route-gate-bad views-driver-bad
 
 # cell models
 $(CELL_MODELS)/models.f: checks/cell_models.sh
@@ -140,6 +140,24 @@ flat-timing-bad:
 	@grep -h 'missing SPEF' $(FLAT_BAD)/func.log
 	@echo "flat-timing-bad: netlists without SPEF were refused"
 
+# The func mode is timed again with a slew limit of 20 ps, which many
+# routed nets break, and the summary must fail on it.
+FLAT_LIMITS_BAD = build/checks/flat_limits_bad
+
+flat-limits-bad:
+	@for file in ecmp_slice.v ecmp_slice.spef ecmp_top.v ecmp_top.spef; do \
+	    test -f build/flat/inputs/$$file || { echo "missing build/flat/inputs/$$file, run make flat-timing first"; exit 1; }; \
+	done
+	rm -rf $(FLAT_LIMITS_BAD) && mkdir -p $(FLAT_LIMITS_BAD)
+	FLAT_MAX_TRANSITION=20 SIGNOFF_MODE=func IN_DIR=build/flat/inputs OUT_DIR=$(FLAT_LIMITS_BAD) PARASITICS=extracted \
+	    $(CHECK_TIMEOUT) $(PNR) checks/flat_timing.tcl >$(FLAT_LIMITS_BAD)/func.log 2>&1 || { tail -n 20 $(FLAT_LIMITS_BAD)/func.log; exit 1; }
+	sed 's/ violators [0-9]*\( worst [0-9.]* ps\)\{0,1\}$$/ violators 0\1/; s/wns -[0-9.]* ps tns -[0-9.]* ps/wns 1.0 ps tns 0.0 ps/' build/flat/mbist.txt >$(FLAT_LIMITS_BAD)/mbist.txt
+	sed 's/ violators [0-9]*\( worst [0-9.]* ps\)\{0,1\}$$/ violators 0\1/; s/wns -[0-9.]* ps tns -[0-9.]* ps/wns 1.0 ps tns 0.0 ps/' build/flat/shift.txt >$(FLAT_LIMITS_BAD)/shift.txt
+	! checks/flat_summary.py $(FLAT_LIMITS_BAD) extracted >$(FLAT_LIMITS_BAD)/summary.txt
+	@grep 'MISS\|^FLAT' $(FLAT_LIMITS_BAD)/summary.txt
+	@grep -q '^FLAT TIMING FAIL: .*func slow slew' $(FLAT_LIMITS_BAD)/summary.txt
+	@echo "flat-limits-bad: the slew misses failed the summary"
+
 # routed levels against the pending list
 # Router markers and negative slack of the route stage fail unless
 # signoff/pending lists the level's routing or slack check.
@@ -157,3 +175,52 @@ route-gate-bad:
 	@grep -q '^FAIL bad_case setup: ' build/checks/route_gate_bad.txt
 	@grep -q '^FAIL bad_case markers: 2 router markers' build/checks/route_gate_bad.txt
 	@echo "route-gate-bad: the negative slack and the markers were caught"
+
+# worst flat paths at each level
+# The flat run picks the worst paths of func and shift, and each path is
+# timed again in the top on the slices' views and in the slice alone, one
+# corner a session. Figures only, no verdict.
+LEVEL_PATHS = build/level_paths
+LEVEL_PATH_MODES = func shift
+
+level-paths:
+	@for file in ecmp_slice.v ecmp_slice.spef ecmp_top.v ecmp_top.spef; do \
+	    test -f build/flat/inputs/$$file || { echo "missing build/flat/inputs/$$file, run make flat-timing first"; exit 1; }; \
+	done
+	@mkdir -p $(LEVEL_PATHS)
+	for mode in $(LEVEL_PATH_MODES); do \
+	    SIGNOFF_MODE=$$mode LEVEL_VIEW=flat IN_DIR=build/flat/inputs PATHS=$(LEVEL_PATHS)/$${mode}_paths.txt \
+	        $(CHECK_TIMEOUT) $(PNR) checks/level_paths.tcl >$(LEVEL_PATHS)/$${mode}_flat.log 2>&1 || { tail -n 20 $(LEVEL_PATHS)/$${mode}_flat.log; exit 1; }; \
+	    for corner in slow fast; do \
+	        for view in top slice; do \
+	            SIGNOFF_MODE=$$mode LEVEL_VIEW=$$view LEVEL=ecmp_$$view CORNER=$$corner PATHS=$(LEVEL_PATHS)/$${mode}_paths.txt \
+	                OUT=$(LEVEL_PATHS)/$${mode}_$${view}_$$corner.txt $(CHECK_TIMEOUT) $(PNR) checks/level_paths.tcl \
+	                >$(LEVEL_PATHS)/$${mode}_$${view}_$$corner.log 2>&1 || { tail -n 20 $(LEVEL_PATHS)/$${mode}_$${view}_$$corner.log; exit 1; }; \
+	        done; \
+	    done; \
+	done
+	checks/level_table.py $(LEVEL_PATHS) $(LEVEL_PATH_MODES) >$(LEVEL_PATHS)/table.txt || { cat $(LEVEL_PATHS)/table.txt; exit 1; }
+	@cat $(LEVEL_PATHS)/table.txt
+
+# cells that the layout added to the slice, and the clock arrivals at the
+# ends of its hold buffer chains. Figures only, no verdict.
+ADDED_CELLS = build/ecmp_slice/added_cells
+
+added-cells:
+	@mkdir -p $(ADDED_CELLS)
+	scripts/added_cells.py build ecmp_slice $(ADDED_CELLS)/chains.txt >$(ADDED_CELLS)/cells.txt || { cat $(ADDED_CELLS)/cells.txt; exit 1; }
+	@cat $(ADDED_CELLS)/cells.txt
+	for corner in fast slow; do \
+	    LEVEL=ecmp_slice CORNER=$$corner CHAINS=$(ADDED_CELLS)/chains.txt $(CHECK_TIMEOUT) $(PNR) scripts/hold_clocks.tcl \
+	        >$(ADDED_CELLS)/clocks_$$corner.log 2>&1 || { tail -n 20 $(ADDED_CELLS)/clocks_$$corner.log; exit 1; }; \
+	done
+	@grep -h '^corner \|^macro \|^register \|^macro input ' $(ADDED_CELLS)/clocks_fast.log $(ADDED_CELLS)/clocks_slow.log
+
+# The view script run with the port driver left in the constraints must
+# stop before it writes anything.
+views-driver-bad:
+	@mkdir -p build/checks
+	! TIMING_VIEWS=0 LEVEL=ecmp_slice CORNER=fast ABSTRACT_SOURCE=route $(CHECK_TIMEOUT) $(PNR) flow/common/abstract.tcl \
+	    >build/checks/views_driver_bad.log 2>&1
+	@grep -h 'would be written with' build/checks/views_driver_bad.log
+	@echo "views-driver-bad: the port drivers were refused"

@@ -50,6 +50,11 @@ if {!$estimated} {
     set_propagated_clock [all_clocks]
 }
 
+# A tighter slew limit lets the bad case show that a limit miss fails.
+if {[info exists ::env(FLAT_MAX_TRANSITION)]} {
+    set_max_transition $::env(FLAT_MAX_TRANSITION) [current_design]
+}
+
 # unannotated nets
 # A SPEF whose names do not match the netlist leaves nets without wires and
 # gives slack that is too good, so a net that drives a load must be
@@ -90,6 +95,65 @@ foreach corner {slow fast} {
             > $out_dir/${mode}_${corner}_$check.rpt
     }
 }
-report_check_types -max_slew -max_capacitance -violators > $out_dir/${mode}_limits.rpt
+
+# slew and capacitance limits
+# Each corner's violators are counted from its own report. The count over
+# all corners must agree with them, so that a report that cannot be read
+# fails the check instead of passing it.
+set corner_counts {}
+foreach corner {slow fast} {
+    set report $out_dir/${mode}_${corner}_limits.rpt
+    foreach {limit option} {slew -max_slew capacitance -max_capacitance} {
+        report_check_types $option -violators -corner $corner -digits 1 > $report.$limit
+        set file [open $report.$limit]
+        set violators [regexp -all -line {\(VIOLATED\)} [read $file]]
+        close $file
+        dict set corner_counts $corner $limit $violators
+        puts $summary [format "mode %s corner %s %s violators %d" $mode $corner $limit $violators]
+    }
+    exec cat $report.slew $report.capacitance > $report
+    file delete $report.slew $report.capacitance
+}
+foreach {limit total} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
+    set counted [expr {[dict get $corner_counts slow $limit] + [dict get $corner_counts fast $limit]}]
+    if {($total > 0) != ($counted > 0)} {
+        error "$total $limit violators over all corners, but $counted in the corners' reports"
+    }
+}
+
+# macro input slews
+# The timer holds no macro pin to a slew limit, because the macros'
+# libraries give only a default_max_transition, so their inputs are held
+# to it here. The property gives the worse of the two corners.
+set macro_report [open $out_dir/${mode}_macro_slew.rpt w]
+set macro_violators 0
+set worst_slew 0.0
+foreach macro {fakeram7_256x32 fakeregfile_128x64} {
+    set file [open $platform/lib/NLDM/$macro.lib]
+    set text [read $file]
+    close $file
+    if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> limit]
+        || ![regexp {time_unit\s*:\s*"1(ns|ps)"} $text -> unit]} {
+        error "no default_max_transition or time unit in $macro.lib"
+    }
+    set limit [expr {$unit eq "ns" ? $limit * 1000.0 : $limit}]
+    set cells [get_cells -hierarchical -filter "ref_name == $macro"]
+    if {![llength $cells]} {
+        error "no instance of $macro"
+    }
+    foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            error "no slew at [get_full_name $pin]"
+        }
+        set worst_slew [expr {max($worst_slew, $slew)}]
+        if {$slew > $limit} {
+            incr macro_violators
+            puts $macro_report [format "%s %.1f ps, limit %.1f ps" [get_full_name $pin] $slew $limit]
+        }
+    }
+}
+close $macro_report
+puts $summary [format "mode %s corner any macro_slew violators %d worst %.1f ps" $mode $macro_violators $worst_slew]
 close $summary
 puts [exec cat $out_dir/$mode.txt]

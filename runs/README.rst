@@ -187,6 +187,24 @@ the paths and the cause.
      -
      -
      -
+   * - :doc:`timing_views`
+     - both
+     - timing views
+     -
+     -
+     - +9.9 (views), +1.6 (flat)
+     -
+     -
+     -
+   * - :doc:`added_cells`
+     - slice
+     - all stages
+     -
+     -
+     -
+     -
+     -
+     - cells 44,839 to 54,588
    * - :doc:`top_signoff` (first)
      - top
      - sign-off
