@@ -150,10 +150,15 @@ route-gate-top:
 	scripts/route_gate.py ecmp_top build/ecmp_top/route/summary.rpt
 
 # The bad summary goes under a level name that no pending row can cover.
+# The ECO stage judges its markers alone, which the second run repeats.
 route-gate-bad:
 	@mkdir -p build/checks
 	! scripts/route_gate.py bad_case tests/cases/route_summary_bad.rpt >build/checks/route_gate_bad.txt
 	@cat build/checks/route_gate_bad.txt
 	@grep -q '^FAIL bad_case setup: ' build/checks/route_gate_bad.txt
 	@grep -q '^FAIL bad_case markers: 2 router markers' build/checks/route_gate_bad.txt
+	! scripts/route_gate.py --only markers bad_case tests/cases/route_summary_bad.rpt >build/checks/route_gate_bad_markers.txt
+	@cat build/checks/route_gate_bad_markers.txt
+	@grep -qx 'FAIL bad_case markers: 2 router markers, not listed in signoff/pending' build/checks/route_gate_bad_markers.txt
+	@! grep -q 'setup\|hold' build/checks/route_gate_bad_markers.txt
 	@echo "route-gate-bad: the negative slack and the markers were caught"

@@ -4,9 +4,14 @@ import re
 import sys
 from pathlib import Path
 
-if len(sys.argv) != 3:
-    sys.exit("usage: route_gate.py LEVEL SUMMARY")
-level, summary_path = sys.argv[1:]
+arguments = sys.argv[1:]
+judged = ["setup", "hold", "markers"]
+if arguments[:1] == ["--only"] and len(arguments) > 1:
+    judged = arguments[1].split(",")
+    arguments = arguments[2:]
+if len(arguments) != 2 or not set(judged) <= {"setup", "hold", "markers"}:
+    sys.exit("usage: route_gate.py [--only setup,hold,markers] LEVEL SUMMARY")
+level, summary_path = arguments
 
 summary = Path(summary_path)
 if not summary.is_file():
@@ -49,6 +54,8 @@ results = [
     ("markers", figures["markers"][0] == 0, "routing", f"{int(figures['markers'][0])} router markers"),
 ]
 for name, met, check, figure in results:
+    if name not in judged:
+        continue
     if met:
         print(f"pass {level} {name}: {figure}")
         continue
