@@ -8,6 +8,9 @@ LAYOUT_COMMON = flow/common/setup.tcl $(PNR_HOOKS)
 # top with more threads leaves the slice's stages as they are.
 THREADS_ecmp_slice ?= 4
 THREADS_ecmp_top ?= 8
+# The ECO stage changes a few nets at either level and runs on four.
+THREADS_eco ?= 4
+stage_threads = $(or $(THREADS_$(2)),$(THREADS_$(1)))
 
 # stage order
 after_pdn = floorplan
@@ -17,7 +20,8 @@ after_stitch = global
 after_place = stitch
 after_cts = place
 after_route = cts
-after_final = route
+after_eco = route
+after_final = eco
 
 layout_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
 layout_source = $(if $(after_$(2)),build/$(1)/$(after_$(2))/$(1).odb,build/$(1)/synth/$(1).v)
@@ -27,19 +31,19 @@ layout_source = $(if $(after_$(2)),build/$(1)/$(after_$(2))/$(1).odb,build/$(1)/
 define layout_stage
 build/$(1)/$(2)/inputs.sha256: STAGE_INPUTS = $(call layout_source,$(1),$(2)) $(call layout_script,$(1),$(2)) \
     flow/$(1)/settings.tcl $(LAYOUT_COMMON) constraints/$(1).sdc $(3)
-build/$(1)/$(2)/inputs.sha256: STAGE_SETTINGS = threads=$(THREADS_$(1))
+build/$(1)/$(2)/inputs.sha256: STAGE_SETTINGS = threads=$(call stage_threads,$(1),$(2))
 build/$(1)/$(2)/$(1).odb: build/$(1)/$(2)/inputs.sha256
-	LEVEL=$(1) $(call pnr,$(THREADS_$(1))) $(call layout_script,$(1),$(2)) >$$(@D)/$(2).log 2>&1 || { tail -n 20 $$(@D)/$(2).log; exit 1; }
-	@grep -h '^floorplan:\|^cts:\|^route:\|^final:\|^scan:\|^wns\|^tns\|^hold\|^cells\|^region' $$(@D)/$(2).log || true
+	LEVEL=$(1) $(call pnr,$(call stage_threads,$(1),$(2))) $(call layout_script,$(1),$(2)) >$$(@D)/$(2).log 2>&1 || { tail -n 20 $$(@D)/$(2).log; exit 1; }
+	@grep -h '^floorplan:\|^cts:\|^route:\|^eco:\|^final:\|^scan:\|^wns\|^tns\|^hold\|^cells\|^region' $$(@D)/$(2).log || true
 build/$(1)/$(2)/$(1).def: build/$(1)/$(2)/$(1).odb
 	@test -f $$@
 endef
 
 # timing views
 # Each corner's timing view is written in a session of its own. The slice's
-# come from its routed database, since the top is placed before the slice
-# is filled; the top's come from its final one.
-SLICE_ABSTRACT_SOURCE = route
+# come from its routed database after the ECO, since the top is placed
+# before the slice is filled; the top's come from its final one.
+SLICE_ABSTRACT_SOURCE = eco
 TOP_ABSTRACT_SOURCE = final
 level_views = build/$(1)/abstract/$(1).lef $(foreach corner,slow typical fast,build/$(1)/abstract/$(1)_$(corner).lib)
 SLICE_VIEWS = $(call level_views,ecmp_slice)
@@ -59,9 +63,9 @@ endef
 $(eval $(call level_abstract,ecmp_slice,$(SLICE_ABSTRACT_SOURCE)))
 $(eval $(call level_abstract,ecmp_top,$(TOP_ABSTRACT_SOURCE),$(SLICE_VIEWS)))
 
-$(foreach stage,floorplan pdn scan global stitch place cts route final,$(eval $(call layout_stage,ecmp_slice,$(stage))))
+$(foreach stage,floorplan pdn scan global stitch place cts route eco final,$(eval $(call layout_stage,ecmp_slice,$(stage))))
 $(eval $(call layout_stage,ecmp_top,floorplan,$(SLICE_VIEWS)))
-$(foreach stage,pdn scan global stitch place cts route final,$(eval $(call layout_stage,ecmp_top,$(stage),$(SLICE_VIEWS))))
+$(foreach stage,pdn scan global stitch place cts route eco final,$(eval $(call layout_stage,ecmp_top,$(stage),$(SLICE_VIEWS))))
 
 # GDS
 # The kit has no layout for the fakeram and fakeregfile macros, so their
@@ -78,18 +82,20 @@ build/ecmp_top/final/ecmp_top.gds: build/ecmp_top/final/ecmp_top.def flow/common
 build/%.png: build/%.def flow/common/picture.tcl
 	LEVEL=$(word 1,$(subst /, ,$*)) STAGE=$(word 2,$(subst /, ,$*)) $(VIEWER) flow/common/picture.tcl >$(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
 
-.PHONY: floorplan-slice place-slice cts-slice route-slice final-slice abstract-slice \
-    floorplan-top place-top cts-top route-top final-top abstract-top handoff pictures run-pictures check-floorplan
+.PHONY: floorplan-slice place-slice cts-slice route-slice eco-slice final-slice abstract-slice \
+    floorplan-top place-top cts-top route-top eco-top final-top abstract-top handoff pictures run-pictures check-floorplan
 floorplan-slice: build/ecmp_slice/floorplan/ecmp_slice.def
 place-slice: build/ecmp_slice/place/ecmp_slice.def
 cts-slice: build/ecmp_slice/cts/ecmp_slice.def
 route-slice: build/ecmp_slice/route/ecmp_slice.def
+eco-slice: build/ecmp_slice/eco/ecmp_slice.def
 final-slice: build/ecmp_slice/final/ecmp_slice.gds
 abstract-slice: $(SLICE_VIEWS)
 floorplan-top: build/ecmp_top/floorplan/ecmp_top.def
 place-top: build/ecmp_top/place/ecmp_top.def
 cts-top: build/ecmp_top/cts/ecmp_top.def
 route-top: build/ecmp_top/route/ecmp_top.def
+eco-top: build/ecmp_top/eco/ecmp_top.def
 final-top: build/ecmp_top/final/ecmp_top.gds
 abstract-top: $(TOP_VIEWS)
 

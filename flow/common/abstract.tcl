@@ -5,7 +5,7 @@ source [file dirname [info script]]/setup.tcl
 # slow clock-to-output.
 set ::env(TIMING_VIEWS) 1
 set source $::env(ABSTRACT_SOURCE)
-set ::clock_tree_built [expr {$source in {cts route final}}]
+set ::clock_tree_built [expr {$source in {cts route eco final}}]
 read_stage $source
 
 set abstract_dir [stage_dir abstract]
@@ -16,7 +16,7 @@ if {$corner eq "slow"} {
 
 # The constraints are read again once the wires are known, so that the
 # port delays count from the tree's mean arrival with its wires.
-if {$source in {route final}} {
+if {$source in {route eco final}} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $abstract_dir/${level}_$corner.spef
     read_spef $abstract_dir/${level}_$corner.spef

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-read_stage route
+read_stage eco
 set block [ord::get_db_block]
 set reports [stage_dir final]
 file mkdir $reports
