@@ -141,13 +141,13 @@ flat-timing-bad:
 	@echo "flat-timing-bad: netlists without SPEF were refused"
 
 # routed levels against the pending list
-# Router markers and negative slack of the route stage fail unless
-# signoff/pending lists the level's routing or slack check.
+# Router markers and negative slack of the ECO stage, the last that routes,
+# fail unless signoff/pending lists the level's routing or slack check.
 route-gate-slice:
-	scripts/route_gate.py ecmp_slice build/ecmp_slice/route/summary.rpt
+	scripts/route_gate.py ecmp_slice build/ecmp_slice/eco/summary.rpt
 
 route-gate-top:
-	scripts/route_gate.py ecmp_top build/ecmp_top/route/summary.rpt
+	scripts/route_gate.py ecmp_top build/ecmp_top/eco/summary.rpt
 
 # The bad summary goes under a level name that no pending row can cover.
 # The ECO stage judges its markers alone, which the second run repeats.

@@ -38,10 +38,10 @@ for level in ecmp_slice ecmp_top; do
   step "$level-function" signoff_step "$level-function" signoff/$level.toml --only lock,design,bench,coverage,mutants -j "${CI_CORES:-12}"
 done
 
-# The flow runs at full size through detailed routing and GDS at both
-# levels; the route gates fail on router markers or negative slack that
-# signoff/pending does not list.
-for target in ${CI_FLOW_TARGETS:-route-slice final-slice route-top final-top handoff}; do
+# The flow runs at full size through detailed routing, the ECO stage and
+# GDS at both levels; the route gates fail on router markers or negative
+# slack after the ECO that signoff/pending does not list.
+for target in ${CI_FLOW_TARGETS:-route-slice eco-slice final-slice route-top eco-top final-top handoff}; do
   step "flow-$target" make "$target"
 done
 
