@@ -3,7 +3,7 @@
 equiv-final-slice: build/ecmp_slice/equiv_final/report.json
 equiv-final-top: build/ecmp_top/equiv_final/report.json
 
-EQUIV_FINAL_STAGES = final route cts place
+EQUIV_FINAL_STAGES = final eco route cts place
 EQUIV_FINAL_BUDGET = 1800
 EQUIV_FINAL_TIMEOUT = timeout 2100
 EQUIV_FINAL_CONSTANTS = scan_en=0 scan_mode=0
