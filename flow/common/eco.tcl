@@ -197,11 +197,12 @@ foreach net [$block getNets] {
 
 # faster threshold voltages on the failing paths
 # Each cell on the worst path of an endpoint under the setup margin takes
-# the next faster threshold voltage of its footprint, as long as hold
-# through it keeps the hold margin and no other endpoint drops under the
-# setup margin. These swaps need no new wires. The margin is the flow's,
-# because sign-off read the top's port paths up to 4.4 ps worse than
-# these routes, so an endpoint that only just meets here is taken along.
+# the next faster threshold voltage of its footprint, as long as the
+# endpoint gains, the worst setup slack stays where it was or above the
+# margin, and hold through the cell keeps the hold margin. These swaps
+# need no new wires. The margin is the flow's, because sign-off read the
+# top's port paths up to 4.4 ps worse than these routes, so an endpoint
+# that only just meets here is taken along.
 proc faster_flavour {master} {
     if {![regexp {^(.*_)(R|L)$} $master -> base flavour]} {
         return ""
