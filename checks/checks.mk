@@ -159,21 +159,26 @@ flat-limits-bad:
 	@echo "flat-limits-bad: the slew misses failed the summary"
 
 # routed levels against the pending list
-# Router markers and negative slack of the route stage fail unless
-# signoff/pending lists the level's routing or slack check.
+# Router markers and negative slack of the ECO stage, the last that routes,
+# fail unless signoff/pending lists the level's routing or slack check.
 route-gate-slice:
-	scripts/route_gate.py ecmp_slice build/ecmp_slice/route/summary.rpt
+	scripts/route_gate.py ecmp_slice build/ecmp_slice/eco/summary.rpt
 
 route-gate-top:
-	scripts/route_gate.py ecmp_top build/ecmp_top/route/summary.rpt
+	scripts/route_gate.py ecmp_top build/ecmp_top/eco/summary.rpt
 
 # The bad summary goes under a level name that no pending row can cover.
+# The ECO stage judges its markers alone, which the second run repeats.
 route-gate-bad:
 	@mkdir -p build/checks
 	! scripts/route_gate.py bad_case tests/cases/route_summary_bad.rpt >build/checks/route_gate_bad.txt
 	@cat build/checks/route_gate_bad.txt
 	@grep -q '^FAIL bad_case setup: ' build/checks/route_gate_bad.txt
 	@grep -q '^FAIL bad_case markers: 2 router markers' build/checks/route_gate_bad.txt
+	! scripts/route_gate.py --only markers bad_case tests/cases/route_summary_bad.rpt >build/checks/route_gate_bad_markers.txt
+	@cat build/checks/route_gate_bad_markers.txt
+	@grep -qx 'FAIL bad_case markers: 2 router markers, not listed in signoff/pending' build/checks/route_gate_bad_markers.txt
+	@! grep -q 'setup\|hold' build/checks/route_gate_bad_markers.txt
 	@echo "route-gate-bad: the negative slack and the markers were caught"
 
 # worst flat paths at each level
