@@ -472,8 +472,7 @@ check $level floorplan {
         {west?_valid west?_desc*} west M4
         {east?_valid east?_result*} east M4
         {core_clk core_rst_n} west M4
-        {scan_en scan_mode mbist_* scan_in* scan_out*} east M4
-        {fabric_clk fabric_rst_n ahb_*} south M7
+        {fabric_clk fabric_rst_n ahb_* scan_en scan_mode mbist_* scan_in* scan_out*} south M7
     }
     lassign [pin_place $block [$block findBTerm core_clk]] side layer x y
     item $level pins [expr {$side eq "west" && $y > [lindex $band 1] && $y < [lindex $band 3]}] "core_clk enters on the $side edge at the band"

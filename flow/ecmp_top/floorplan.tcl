@@ -162,10 +162,80 @@ foreach name [port_bits {west* east*}] {
 
 set band_middle [expr {($band_bottom + $band_top) / 2}]
 spread_pins [port_bits $band_pins] west [expr {$band_middle - 1.0}] [expr {$band_middle + 1.0}]
-spread_pins [port_bits $test_pins] east [expr {$band_bottom + 1.0}] [expr {$band_top - 1.0}]
-set names [port_bits $south_pins]
-set span [expr {[llength $names] * 0.256}]
-spread_pins $names south [expr {($width - $span) / 2}] [expr {($width + $span) / 2}]
+
+# south edge
+# The AHB-Lite pins stay together as one group, aimed at the middle of the
+# edge. A test pin aims at the mean x of the slice pins on its net, so a
+# slice chain's ends stand under its stripe. A chain end of the top aims at
+# the middle of its chain's share of the band, and the other test pins at
+# the middle of the edge.
+set pin_pitch 0.256
+set south_names [port_bits $south_pins]
+set groups [list [list $south_names [expr {$width / 2}]]]
+foreach name [port_bits $test_pins] {
+    set slice_x {}
+    set net [[$block findBTerm $name] getNet]
+    if {$net ne "NULL"} {
+        foreach pin [$net getITerms] {
+            if {[[$pin getInst] getMaster] eq $slice_master} {
+                set box [$pin getBBox]
+                lappend slice_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            }
+        }
+    }
+    set aim [expr {$width / 2}]
+    if {[llength $slice_x]} {
+        set aim [expr {[tcl::mathop::+ {*}$slice_x] / [llength $slice_x]}]
+    } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain]} {
+        foreach {clock spec} $scan_groups {
+            lassign $spec count first
+            if {$chain >= $first && $chain < $first + $count} {
+                set aim [expr {$margin + $slice_width * ($chain - $first + 0.5) / $count}]
+            }
+        }
+    }
+    lappend groups [list [list $name] $aim]
+}
+
+# Groups are taken west to east by aim. Where a group would overlap the one
+# before, the two merge into a run of pins at the pitch, placed where the
+# mean of its members' offsets from their aims is zero, each group weighing
+# by its pin count. The run stays within the slices' span.
+proc run_left {run low high} {
+    lassign $run members weight sum size
+    return [expr {min(max($sum / $weight, $low), $high - $size)}]
+}
+
+set low $margin
+set high [expr {$width - $margin}]
+set runs {}
+foreach group [lsort -real -index 1 $groups] {
+    lassign $group names aim
+    set weight [llength $names]
+    set size [expr {$weight * $pin_pitch}]
+    set run [list [list $names] $weight [expr {$weight * ($aim - $size / 2)}] $size]
+    while {[llength $runs]} {
+        set last [lindex $runs end]
+        if {[run_left $last $low $high] + [lindex $last 3] <= [run_left $run $low $high] + 1e-6} {
+            break
+        }
+        lassign $last last_members last_weight last_sum last_size
+        lassign $run members weight sum size
+        set run [list [concat $last_members $members] [expr {$last_weight + $weight}] \
+            [expr {$last_sum + $sum - $weight * $last_size}] [expr {$last_size + $size}]]
+        set runs [lrange $runs 0 end-1]
+    }
+    lappend runs $run
+}
+foreach run $runs {
+    set x [run_left $run $low $high]
+    foreach names [lindex $run 0] {
+        foreach name $names {
+            place_edge_pin $name south [expr {$x + $pin_pitch / 2}]
+            set x [expr {$x + $pin_pitch}]
+        }
+    }
+}
 
 save_stage floorplan
 set regions_file [open [stage_dir floorplan]/regions.tcl w]
