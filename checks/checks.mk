@@ -5,9 +5,9 @@ longest_chain = $$(awk '{ if ($$6 > n) n = $$6 } END { print n + 0 }' $(1))
 
 .PHONY: checks checks-bad scan-sim-slice scan-sim-top reset-check-slice reset-check-top \
     flat-timing flat-timing-estimate scan-sim-bad reset-check-bad flat-timing-bad \
-    route-gate-slice route-gate-top route-gate-bad
+    route-gate-slice route-gate-top route-gate-bad mbist-status-bad
 checks: scan-sim-slice scan-sim-top reset-check-slice reset-check-top flat-timing
-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad route-gate-bad
+checks-bad: scan-sim-bad reset-check-bad flat-timing-bad route-gate-bad mbist-status-bad
 
 # cell models
 $(CELL_MODELS)/models.f: checks/cell_models.sh
@@ -129,6 +129,23 @@ reset-check-bad:
 	@grep -h '^unknown\|^reset check' $(RESET_BAD)/ecmp_slice.log
 	@grep -q '^unknown east_valid ' $(RESET_BAD)/ecmp_slice.log
 	@echo "reset-check-bad: the missing reset was caught"
+
+# The top testbench checks that mbist_fail holds still around mbist_done,
+# which the two-cycle timing of the status pins rests on. The broken RTL
+# clears the fail pin at a start, in step with the fall of mbist_done.
+MBIST_BAD = build/checks/mbist_bad
+MBIST_RUN = +test=mbist '+fault_macro=u_slice2*u_group_collar' +fault_bit=5 +fault_value=1 +fault_index=22
+
+mbist-status-bad:
+	rm -rf $(MBIST_BAD) && mkdir -p $(MBIST_BAD)
+	cp -r rtl $(MBIST_BAD)/rtl
+	sed -i -f tests/cases/top_mbist_fail_clear.sed $(MBIST_BAD)/rtl/ecmp_top.sv
+	! cmp -s rtl/ecmp_top.sv $(MBIST_BAD)/rtl/ecmp_top.sv
+	checks/rtl_files.py ecmp_top $(MBIST_BAD)/rtl tb/ecmp_model_pkg.sv tb/ecmp_top_tb.sv >$(MBIST_BAD)/ecmp_top.f
+	! $(CHECK_TIMEOUT) $(call sim_rtl,$(MBIST_BAD)/ecmp_top.f,ecmp_top_tb,$(MBIST_RUN)) >$(MBIST_BAD)/ecmp_top.log 2>&1
+	@grep -h '^ERROR run mbist' $(MBIST_BAD)/ecmp_top.log
+	@grep -q 'mbist_fail changed to 0 beside mbist_done 0, 1 before' $(MBIST_BAD)/ecmp_top.log
+	@echo "mbist-status-bad: the fail pin changing as mbist_done fell was caught"
 
 FLAT_BAD = build/checks/flat_bad
 

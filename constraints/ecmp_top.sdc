@@ -128,6 +128,18 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $test_budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
+# BIST status
+# mbist_done rises once a run has ended and holds until the next start or
+# core reset. mbist_fail changes neither while mbist_done is high nor at
+# the edges where it rises and falls, which the top testbench asserts, so
+# a tester that reads the pair a cycle late still reads one whole result.
+# outside shift both pins therefore get two core cycles for setup. hold
+# stays at the launching edge.
+if {$mode ne "shift"} {
+    set_multicycle_path -setup 2 -to $core_outputs
+    set_multicycle_path -hold 1 -to $core_outputs
+}
+
 # scan chains
 # chains 0 to 52 run on core_clk (the slices' 48 and the top's five) and
 # chain 53 on fabric_clk

@@ -590,6 +590,12 @@ module ecmp_top_tb;
     drive_west();
     if (core_released_once && !core_in_reset && core_edge > core_reset_edge + 3 && $isunknown({mbist_done, mbist_fail}))
       fail($sformatf("mbist_done %b, mbist_fail %b", mbist_done, mbist_fail));
+    // The status pins are timed over two core cycles, so a tester may see
+    // either one a cycle late. mbist_fail must then hold while mbist_done
+    // is high and at the edges where it rises and falls.
+    if (core_released_once && !core_in_reset && core_edge > core_release_edge + 3 &&
+        (mbist_done === 1'b1 || mbist_done_seen) && (mbist_fail === 1'b1) != mbist_fail_seen)
+      fail($sformatf("mbist_fail changed to %b beside mbist_done %b, %b before", mbist_fail, mbist_done, mbist_done_seen));
     if (mbist_done === 1'b1 && !mbist_done_seen)
       mbist_done_rise_edge = core_edge - 1;
     if (mbist_fail === 1'b1 && !mbist_fail_seen)
