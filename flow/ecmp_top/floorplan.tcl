@@ -96,7 +96,46 @@ puts [format "floorplan: die %.3f x %.3f um, band %.3f to %.3f um, channels %.3f
 # The synthesized logic is held to the band. The channels take only the
 # port buffers and repeaters that the flow adds.
 set region [odb::dbRegion_create $block band]
-odb::dbBox_create $region 0 [expr {round($band_bottom * $dbu)}] [expr {round($width * $dbu)}] [expr {round($band_top * $dbu)}]
+set region_boxes [list [list 0 $band_bottom $width $band_top]]
+
+# Cells that the flow adds can stand only outside the region. The clock
+# pins of u_slice2 and u_slice3 lie on the band's edges, and the buffers
+# that delay those clocks would be legalized into the next channel, 80 um
+# away, which adds that wire to the slice's clock after its delay was
+# measured. A window of rows at each of these pins is therefore left out
+# of the region.
+proc cut_box {boxes window} {
+    lassign $window wx0 wy0 wx1 wy1
+    set pieces {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$wx0 >= $x1 || $wx1 <= $x0 || $wy0 >= $y1 || $wy1 <= $y0} {
+            lappend pieces $box
+            continue
+        }
+        set low [expr {max($y0, $wy0)}]
+        set high [expr {min($y1, $wy1)}]
+        if {$wy0 > $y0} { lappend pieces [list $x0 $y0 $x1 $wy0] }
+        if {$wy1 < $y1} { lappend pieces [list $x0 $wy1 $x1 $y1] }
+        if {$wx0 > $x0} { lappend pieces [list $x0 $low $wx0 $high] }
+        if {$wx1 < $x1} { lappend pieces [list $wx1 $low $x1 $high] }
+    }
+    return $pieces
+}
+
+lassign $clock_pin_window window_width window_height
+foreach name {u_slice2 u_slice3} {
+    set box [[[dict get $slices $name] findITerm core_clk] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set edge [expr {abs($y - $band_top) < abs($y - $band_bottom) ? $band_top : $band_bottom}]
+    set from [expr {$edge == $band_top ? $edge - $window_height : $edge}]
+    set region_boxes [cut_box $region_boxes [list [expr {$x - $window_width / 2}] $from \
+        [expr {$x + $window_width / 2}] [expr {$from + $window_height}]]]
+}
+foreach box $region_boxes {
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+}
 set group [odb::dbGroup_create $region band]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {

@@ -17,6 +17,7 @@ set edge_channel 12.0
 set slice_halo 0.27
 set slice_orient {u_slice0 R0 u_slice1 R0 u_slice2 R0 u_slice3 MX u_slice4 MX u_slice5 MX}
 set tap_distance 20
+set clock_pin_window {21.6 2.16}
 set band_pins {core_clk core_rst_n}
 set test_pins {scan_en scan_mode mbist_en mbist_done mbist_fail scan_in* scan_out*}
 set south_pins {fabric_clk fabric_rst_n ahb_*}
