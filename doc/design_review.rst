@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each row is a case that failed on the plan as it
 then stood, the fix that the specification now carries, and the test or run
 that covers it. The second table holds cases found later on the revised
-plan, and the third those found in the RTL while the testbenches were
-strengthened.
+plan, the third those found in the RTL while the testbenches were
+strengthened, and the fourth those found in the layout.
 
 .. list-table:: First review
    :header-rows: 1
@@ -187,3 +187,26 @@ strengthened.
        as BIST leaves them; the interface states the case.
      - slice bench run ``test=bist`` ends its own BIST patterns by reading
        their background back
+
+.. list-table:: Found in the layout
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - The top's scan and BIST control pins (``scan_*``, ``mbist_*``) stood
+       on the east edge at the band, while the requirements place them on
+       the south edge with AHB-Lite.
+     - medium
+     - The pins are on the south edge on M7, each chain's ends under its
+       slice pins. ``mbist_done`` and ``mbist_fail``, now about 280 um from
+       their registers, are timed over two core cycles, which holds
+       because ``mbist_fail`` stands still around ``mbist_done``. The
+       shift paths get repeaters in the channels.
+     - floorplan check (``make check-floorplan``); top bench run
+       ``test=mbist`` and ``make mbist-status-bad``; routed top and
+       sign-off timing (``runs/top_south_pins.rst``)

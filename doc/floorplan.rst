@@ -294,6 +294,16 @@ that cross the slices on M6 and M7, and a placement with them missed setup
 by 189 ps.
 The die is 254.4 x 563.2 um.
 
+Cells that the flow adds (port buffers, repeaters, clock and hold
+buffers) are placed only outside the region. The clock pins of
+``u_slice2`` and ``u_slice3`` lie on the band's top and bottom edges, and
+the buffers that delay those slices' clocks are inserted at the pins. A
+window of rows 21.6 um wide and 2.16 um high at each of these pins is
+therefore left out of the region, so that the buffers are legalized next
+to their pin. Without it one of them was moved 80 um into the next
+channel after its delay had been measured, and ``u_slice2`` was clocked
+66 ps late (``runs/top_south_pins.rst``).
+
 Pins
 ~~~~
 
@@ -316,14 +326,34 @@ Pins
      - west
      - M4
      - middle of the band
-   * - ``scan_*``, ``mbist_*``
-     - east
-     - M4
-     - spread over the band
    * - ``fabric_clk``, ``fabric_rst_n``, ``ahb_*``
      - south
      - M7
-     - middle of the edge
+     - together, in the middle of the edge
+   * - ``scan_in``, ``scan_out`` 0 to 47
+     - south
+     - M7
+     - under the pins of the slice chain that each carries
+   * - ``scan_in``, ``scan_out`` 48 to 53
+     - south
+     - M7
+     - under the middle of the chain's share of the band, and beside the
+       AHB-Lite pins for 50 and 53, which aim at the middle of the edge
+   * - ``scan_en``, ``scan_mode``, ``mbist_*``
+     - south
+     - M7
+     - east of the AHB-Lite pins
+
+Each south pin is aimed at an x: the AHB-Lite group at the middle of the
+edge, a pin that reaches slice pins at their mean x, and the others as the
+table gives. Pins are taken west to east by aim, 0.256 um apart, and a run
+of pins that would overlap is centred on the mean of its aims, each group
+counted by its number of pins. Chain k of every slice has its pins under
+stripe k, six inputs followed by six outputs, and the mode pins of the
+slices stand just east of the middle, so these nets run straight north
+on M7. The nets from the south edge cross up to five slices (about
+480 um to the pins of ``u_slice0``), and their repeaters stand in the
+channels.
 
 Power grid
 ~~~~~~~~~~

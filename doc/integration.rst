@@ -20,12 +20,13 @@ Pins and neighbours
        ``core_clk`` and ``core_rst_n`` at the band
      - the six parser pipes and the clock source
    * - east
-     - ``eastN_valid``, ``eastN_result`` on M4, each beside its slice;
-       ``scan_*``, ``mbist_*`` at the band
-     - the traffic manager and the test controller
+     - ``eastN_valid``, ``eastN_result`` on M4, each beside its slice
+     - the traffic manager
    * - south
-     - ``fabric_clk``, ``fabric_rst_n``, ``ahb_*`` on M7
-     - the AHB-Lite fabric
+     - ``fabric_clk``, ``fabric_rst_n``, ``ahb_*`` on M7 in the middle;
+       ``scan_*``, ``mbist_*`` on M7, each chain's pins under its slice
+       stripe and the mode pins east of ``ahb_*``
+     - the AHB-Lite fabric and the test controller
 
 The west inputs must arrive within 364 ps of the core clock edge and the
 east outputs are valid 400 ps after it (727 ps less the 327 ps that the
@@ -100,7 +101,8 @@ odd length inverts its data.
 Memory BIST is started by writing MBIST_CTRL.start with ``mbist_en`` high.
 It takes about 2,600 core cycles, after which ``mbist_done`` rises and
 ``mbist_fail`` and MBIST_FAIL0 to 2 give the result for each of the 66
-macros.
+macros. The two pins may reach the test controller one core cycle late,
+so it must read ``mbist_fail`` only while it sees ``mbist_done`` high.
 
 Views
 -----

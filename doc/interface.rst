@@ -392,6 +392,12 @@ flags of its last read have reached both, and stays high until the next
 start or a core reset. STATUS.mbist_done and STATUS.mbist_fail read the two
 pins.
 
+The two pins are timed to the block's edge over two core cycles, so a
+change reaches the tester up to one cycle late. ``mbist_fail`` does not
+change while ``mbist_done`` is high, nor at the edges where ``mbist_done``
+rises or falls, so a pair read while ``mbist_done`` is high is the result
+of one whole run.
+
 A start during a run restarts the march. With ``mbist_en`` low, a write of
 MBIST_CTRL.start is ignored, and a fall of ``mbist_en`` during a run stops
 it with ``mbist_done`` low. BIST overwrites every macro, so the group table

@@ -243,6 +243,10 @@ faces the band.
 The top stacks the slices north to south, with ``u_slice3`` to
 ``u_slice5`` mirrored about the x axis so that every slice faces the band.
 The shared logic stands in the band between ``u_slice2`` and ``u_slice3``.
+Descriptor pins are on the west edge and result pins on the east edge,
+each level with its slice. ``core_clk`` and ``core_rst_n`` enter on the
+west edge at the band, and the AHB-Lite, scan and BIST pins are on the
+south edge.
 Outlines, keep-outs, regions, pins, the power grid and scan stitching are
 derived in :doc:`floorplan`.
 
@@ -437,6 +441,9 @@ Timing exceptions
      - maximum delay of 10 ns and no hold check
      - the pins change only between tests and no faster than the 10 ns
        scan clock
+   * - to ``mbist_done`` and ``mbist_fail``, outside ``shift``
+     - multicycle of 2 ``core_clk`` cycles, with hold at the launching edge
+     - see below
 
 The chain ends carry data only in shift. The scan input of a chain reaches
 its first flop only through the scan multiplexer, which selects it only
@@ -445,6 +452,16 @@ for the tester alone. Case analysis holds ``scan_en`` at 0 in ``func`` and
 ``mbist``, so no path from or to a chain end is exercised in those modes.
 The bounds of 13 core cycles and 5 fabric cycles stay within the 10 ns
 shift period at which the chain ends are timed in ``shift``.
+
+The BIST status pins are on the south edge, about 280 um from their
+registers in the band, and the route to them takes longer than the 269 ps
+that their budget of 436 ps leaves in one cycle. ``mbist_fail`` holds
+still around ``mbist_done`` as the Memory BIST section of :doc:`interface`
+states, so a pair that a tester reads a cycle late is still one result.
+The top testbench fails any run that breaks this rule, from the fourth
+edge after a core reset is released. ``mbist_en`` has no exception of its
+own. It is held by case analysis in every mode, and the merged view
+bounds it with the other mode pins.
 
 Power and intervals
 ~~~~~~~~~~~~~~~~~~~

@@ -205,6 +205,33 @@ the paths and the cause.
      -
      - 0
      - die 143,379
+   * - :doc:`top_south_pins` (first)
+     - top
+     - detailed route
+     - -45.1
+     - -599.3
+     - +1.3
+     - 0 edges
+     - 0
+     - cells 38,113, 6,363
+   * - :doc:`top_south_pins` (final)
+     - top
+     - detailed route
+     - -0.6
+     - -1.4
+     - +10.0
+     - 0 edges
+     - 0
+     - cells 38,306, 6,342
+   * - :doc:`top_south_pins` (final)
+     - top
+     - sign-off timing
+     - +1.4
+     - 0
+     - +9.3
+     -
+     -
+     -
    * - :doc:`mutants`
      - both
      - function
