@@ -107,12 +107,25 @@ final netlist is equivalent to the RTL.
 Sign-off timing
 ~~~~~~~~~~~~~~~
 
-The sign-off command's timing group on the final layout passes its
-electrical, parasitics and corners checks. Setup and hold are met at
-every corner: +1.4 ps setup at SS in ``func`` and ``mbist`` and +4,616 ps
-in ``shift``, and +9.3 ps hold at FF in every mode. Its slack check fails
-only because ``signoff/pending`` still lists ``ecmp_top:slack``, which
-nothing fails now.
+The sign-off command's timing group on the final layout passes every
+check but slack. Setup and hold are met at every corner: +1.4 ps setup at
+SS in ``func`` and ``mbist`` and +4,616 ps in ``shift``, and +9.3 ps hold
+at FF in every mode. The slack check fails only because
+``signoff/pending`` still lists ``ecmp_top:slack``, which nothing fails
+now::
+
+   FAIL  slack        54 of 55 items passed, 787 s
+           fail pending/*: nothing fails under the pending row ecmp_top:slack: remove the row
+   PASS  exceptions   3 of 3 items passed, 3430 s
+   PASS  constrained  26 of 26 items passed, 3430 s
+   PASS  clocks       24 of 24 items passed, 3430 s
+   PASS  sdc          30 of 30 items passed, 3432 s
+   figures: period_ns=0.727 setup_slack_ns=0.001399 hold_slack_ns=0.00927 timed_endpoints=53792 exceptions=17 excepted_endpoints=968 max_delays_ns=12.727 multicycles=37
+
+The exceptions check names the two new multicycle lines among those that
+need the project's own proof or assertion, which the testbench check
+gives. The sign-off ``bench`` (16 items) and ``gatesim`` (24 items, on
+this branch's synthesized netlist) checks pass with the new testbench.
 
 The worst paths of the moved pins, from the same run, in ps:
 
@@ -152,11 +165,27 @@ The worst paths of the moved pins, from the same run, in ps:
 mode, since case analysis holds them. In the merged view of the flow they
 are bounded by 10 ns.
 
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` on the final levels gives -16.7 ps setup (TNS
+-506.1 ps) at SS in ``func`` and ``mbist``, against -6.2 ps on the layout
+of commit ``dfc4a2e``, and +10.0 ps hold at FF, against +1.6 ps. The
+worst paths are now the east outputs of ``u_slice5`` and ``u_slice4``::
+
+   u_slice5/east_result[54]$_DFF_P_ -> east5_result[54]   -16.7 ps
+   u_slice4/east_result[54]$_DFF_P_ -> east4_result[54]   -16.2 ps
+
+``mbist_done``, the worst flat path before, no longer misses. ``shift``
+meets with +4,610.8 ps setup and +10.0 ps hold. The verdict stays FLAT
+TIMING OPEN under the row ``flat:timing`` of ``signoff/pending``.
+
 Not run
 -------
 
 The whole sign-off of the new layout was not run, so its IR drop, design
 rule, layout and function checks, and the figures of
 ``runs/top_signoff.rst``, still belong to the layout of commit
-``dfc4a2e``. Flat timing and the pictures in ``runs/`` were not made
-again.
+``dfc4a2e``. The pictures in ``runs/`` were not made again, and the rows
+``ecmp_top:slack`` and ``flat:timing`` of ``signoff/pending`` still give
+the figures of that layout.
