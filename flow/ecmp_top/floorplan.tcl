@@ -96,7 +96,46 @@ puts [format "floorplan: die %.3f x %.3f um, band %.3f to %.3f um, channels %.3f
 # The synthesized logic is held to the band. The channels take only the
 # port buffers and repeaters that the flow adds.
 set region [odb::dbRegion_create $block band]
-odb::dbBox_create $region 0 [expr {round($band_bottom * $dbu)}] [expr {round($width * $dbu)}] [expr {round($band_top * $dbu)}]
+set region_boxes [list [list 0 $band_bottom $width $band_top]]
+
+# Cells that the flow adds can stand only outside the region. The clock
+# pins of u_slice2 and u_slice3 lie on the band's edges, and the buffers
+# that delay those clocks would be legalized into the next channel, 80 um
+# away, which adds that wire to the slice's clock after its delay was
+# measured. A window of rows at each of these pins is therefore left out
+# of the region.
+proc cut_box {boxes window} {
+    lassign $window wx0 wy0 wx1 wy1
+    set pieces {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$wx0 >= $x1 || $wx1 <= $x0 || $wy0 >= $y1 || $wy1 <= $y0} {
+            lappend pieces $box
+            continue
+        }
+        set low [expr {max($y0, $wy0)}]
+        set high [expr {min($y1, $wy1)}]
+        if {$wy0 > $y0} { lappend pieces [list $x0 $y0 $x1 $wy0] }
+        if {$wy1 < $y1} { lappend pieces [list $x0 $wy1 $x1 $y1] }
+        if {$wx0 > $x0} { lappend pieces [list $x0 $low $wx0 $high] }
+        if {$wx1 < $x1} { lappend pieces [list $wx1 $low $x1 $high] }
+    }
+    return $pieces
+}
+
+lassign $clock_pin_window window_width window_height
+foreach name {u_slice2 u_slice3} {
+    set box [[[dict get $slices $name] findITerm core_clk] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set edge [expr {abs($y - $band_top) < abs($y - $band_bottom) ? $band_top : $band_bottom}]
+    set from [expr {$edge == $band_top ? $edge - $window_height : $edge}]
+    set region_boxes [cut_box $region_boxes [list [expr {$x - $window_width / 2}] $from \
+        [expr {$x + $window_width / 2}] [expr {$from + $window_height}]]]
+}
+foreach box $region_boxes {
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+}
 set group [odb::dbGroup_create $region band]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -162,10 +201,80 @@ foreach name [port_bits {west* east*}] {
 
 set band_middle [expr {($band_bottom + $band_top) / 2}]
 spread_pins [port_bits $band_pins] west [expr {$band_middle - 1.0}] [expr {$band_middle + 1.0}]
-spread_pins [port_bits $test_pins] east [expr {$band_bottom + 1.0}] [expr {$band_top - 1.0}]
-set names [port_bits $south_pins]
-set span [expr {[llength $names] * 0.256}]
-spread_pins $names south [expr {($width - $span) / 2}] [expr {($width + $span) / 2}]
+
+# south edge
+# The AHB-Lite pins stay together as one group, aimed at the middle of the
+# edge. A test pin aims at the mean x of the slice pins on its net, so a
+# slice chain's ends stand under its stripe. A chain end of the top aims at
+# the middle of its chain's share of the band, and the other test pins at
+# the middle of the edge.
+set pin_pitch 0.256
+set south_names [port_bits $south_pins]
+set groups [list [list $south_names [expr {$width / 2}]]]
+foreach name [port_bits $test_pins] {
+    set slice_x {}
+    set net [[$block findBTerm $name] getNet]
+    if {$net ne "NULL"} {
+        foreach pin [$net getITerms] {
+            if {[[$pin getInst] getMaster] eq $slice_master} {
+                set box [$pin getBBox]
+                lappend slice_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            }
+        }
+    }
+    set aim [expr {$width / 2}]
+    if {[llength $slice_x]} {
+        set aim [expr {[tcl::mathop::+ {*}$slice_x] / [llength $slice_x]}]
+    } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain]} {
+        foreach {clock spec} $scan_groups {
+            lassign $spec count first
+            if {$chain >= $first && $chain < $first + $count} {
+                set aim [expr {$margin + $slice_width * ($chain - $first + 0.5) / $count}]
+            }
+        }
+    }
+    lappend groups [list [list $name] $aim]
+}
+
+# Groups are taken west to east by aim. Where a group would overlap the one
+# before, the two merge into a run of pins at the pitch, placed where the
+# mean of its members' offsets from their aims is zero, each group weighing
+# by its pin count. The run stays within the slices' span.
+proc run_left {run low high} {
+    lassign $run members weight sum size
+    return [expr {min(max($sum / $weight, $low), $high - $size)}]
+}
+
+set low $margin
+set high [expr {$width - $margin}]
+set runs {}
+foreach group [lsort -real -index 1 $groups] {
+    lassign $group names aim
+    set weight [llength $names]
+    set size [expr {$weight * $pin_pitch}]
+    set run [list [list $names] $weight [expr {$weight * ($aim - $size / 2)}] $size]
+    while {[llength $runs]} {
+        set last [lindex $runs end]
+        if {[run_left $last $low $high] + [lindex $last 3] <= [run_left $run $low $high] + 1e-6} {
+            break
+        }
+        lassign $last last_members last_weight last_sum last_size
+        lassign $run members weight sum size
+        set run [list [concat $last_members $members] [expr {$last_weight + $weight}] \
+            [expr {$last_sum + $sum - $weight * $last_size}] [expr {$last_size + $size}]]
+        set runs [lrange $runs 0 end-1]
+    }
+    lappend runs $run
+}
+foreach run $runs {
+    set x [run_left $run $low $high]
+    foreach names [lindex $run 0] {
+        foreach name $names {
+            place_edge_pin $name south [expr {$x + $pin_pitch / 2}]
+            set x [expr {$x + $pin_pitch}]
+        }
+    }
+}
 
 save_stage floorplan
 set regions_file [open [stage_dir floorplan]/regions.tcl w]
