@@ -325,8 +325,15 @@ set anchors [dict create \
     centre [expr {($west_edge + $east_edge) / 2}] \
     middle [expr {$width / 2}] \
     east [expr {($east_edge + $width) / 2}]]
-set next_free 1.0
+# Groups go west to east in the order of their anchors, so no group is
+# pushed past another one's logic.
+set groups {}
 foreach {anchor patterns} $south_pins {
+    lappend groups [list [dict get $anchors $anchor] $anchor $patterns]
+}
+set next_free 1.0
+foreach group [lsort -real -index 0 $groups] {
+    lassign $group position anchor patterns
     set names [lsearch -all -inline -not [port_bits $patterns] core_clk]
     set span [expr {[llength $names] * $south_pin_pitch}]
     set from [expr {max($next_free, [dict get $anchors $anchor] - $span / 2)}]

@@ -27,7 +27,7 @@ set regions {
     east   {^(u_heavy_list|u_link_counters)\.|^(east|link|list)_|^[a-z_]+[89](\[|\$)}
 }
 
-# South pins sit above the logic they serve, in this order from west to east.
+# South pins sit above the logic they serve.
 set south_pins {
     west   {tbl_*}
     macros {bist_valid bist_write bist_addr* bist_data bist_clear bist_fail*}
