@@ -45,4 +45,49 @@ pdngen
 foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
 }
+
+# short stacks
+# Where an M8 strap only grazes the end of an M5 strap, the stack gets
+# fewer rows than the overlap's full five, and its M7 pad no longer
+# encloses the V7 cuts on two opposite sides (V7.M7.EN.1). Such stacks
+# are taken out; the strap keeps its full stacks elsewhere.
+set short_stacks 0
+foreach net {VDD VSS} {
+    set stubs {}
+    set vias {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia]} {
+                if {[[$shape getTechLayer] getName] in {M6 M7}} {
+                    lappend vias $shape
+                }
+                continue
+            }
+            set via [$shape getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$shape getTechVia]
+            }
+            if {[[$via getBottomLayer] getName] ni {M5 M6 M7}} {
+                continue
+            }
+            lappend vias $shape
+            if {[regexp {^VIA56_([0-9]+)_} [$via getName] -> rows] && $rows < 5} {
+                lappend stubs [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    foreach shape $vias {
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        foreach stub $stubs {
+            lassign $stub x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                odb::dbSBox_destroy $shape
+                incr short_stacks
+                break
+            }
+        }
+    }
+}
+puts "pdn: $short_stacks shapes of short stacks removed"
 save_stage pdn
