@@ -4,22 +4,17 @@ cd "$(dirname "$0")/.."
 
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  echo "== $name"
   if "$@" >"$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   pass ($((SECONDS - start)) s)"
+    echo pass >"$log_dir/$name.status"
+    echo "== $name: pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAIL ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+    echo FAIL >"$log_dir/$name.status"
+    echo "== $name: FAIL ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
     tail -n 25 "$log_dir/$name.log" | sed 's/^/   | /'
   fi
 }
@@ -34,9 +29,14 @@ signoff_step() {
   grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log_dir/$log.out"
 }
 
-for level in ecmp_slice ecmp_top; do
-  step "$level-function" signoff_step "$level-function" signoff/$level.toml --only lock,design,bench,coverage,mutants -j "${CI_CORES:-12}"
-done
+rm -f "$log_dir"/*.status
+
+# The top's function checks take longest and run beside the slice's
+# checks and the flow, each at a fixed number of jobs or threads.
+step ecmp_top-function signoff_step ecmp_top-function signoff/ecmp_top.toml \
+    --only lock,design,bench,coverage,mutants -j "${CI_TOP_JOBS:-7}" &
+step ecmp_slice-function signoff_step ecmp_slice-function signoff/ecmp_slice.toml \
+    --only lock,design,bench,coverage,mutants -j "${CI_SLICE_JOBS:-4}"
 
 # The flow runs at full size through detailed routing, the ECO stage and
 # GDS at both levels; the route gates fail on router markers or negative
@@ -50,13 +50,15 @@ for check in route-gate-slice route-gate-top; do
 done
 
 for level in ecmp_slice ecmp_top; do
-  step "$level-early" signoff_step "$level-early" signoff/$level.toml --early build/$level/place/$level.def
+  step "$level-early" signoff_step "$level-early" signoff/$level.toml --early build/$level/place/$level.def &
 done
-
 for check in check-floorplan equiv-final-slice equiv-final-top scan-sim-slice scan-sim-top \
     reset-check-slice reset-check-top flat-timing route-gate-bad; do
   step "$check" make "$check"
 done
+wait
 
+passed=$(grep -l '^pass' "$log_dir"/*.status | wc -l)
+failed=$(grep -l '^FAIL' "$log_dir"/*.status | wc -l)
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ $failed -eq 0 ] && [ $passed -gt 0 ]
