@@ -9,6 +9,7 @@ set reports [stage_dir eco]
 file mkdir $reports
 set has_blocks [expr {[llength $blocks] > 0}]
 set setup_options [expr {$has_blocks ? "-skip_last_gasp" : ""}]
+set eco_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
 
 proc extract_routes {} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -46,8 +47,8 @@ set routed_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set routed_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 set failing {}
 foreach corner_name $corners {
-    foreach {side check} {max setup min hold} {
-        foreach {pin slack} [endpoints_under $corner_name $side 0] {
+    foreach {side check limit} [list max setup $eco_margin min hold 0] {
+        foreach {pin slack} [endpoints_under $corner_name $side $limit] {
             lappend failing [list $corner_name $check $pin $slack]
         }
     }
@@ -200,9 +201,10 @@ foreach net [$block getNets] {
 # the next faster threshold voltage of its footprint, as long as the
 # endpoint gains, the worst setup slack stays where it was or above the
 # margin, and hold through the cell keeps the hold margin. These swaps
-# need no new wires. The margin is the flow's, because sign-off read the
-# top's port paths up to 4.4 ps worse than these routes, so an endpoint
-# that only just meets here is taken along.
+# need no new wires. The margin is the level's ECO margin, or else the
+# flow's, because sign-off and flat timing read paths across a slice's
+# edge worse than these routes, so an endpoint that only just meets here
+# is taken along.
 proc faster_flavour {master} {
     if {![regexp {^(.*_)(R|L)$} $master -> base flavour]} {
         return ""
@@ -232,17 +234,17 @@ proc path_cells {pin} {
 # A swap can slow another path off the same driver, so the endpoints are
 # gathered again for a few rounds.
 proc swap_round {} {
-    global corners setup_margin hold_margin
+    global corners eco_margin hold_margin
     set swaps 0
     foreach corner_name $corners {
-        foreach {name first} [endpoints_under $corner_name max $setup_margin] {
+        foreach {name first} [endpoints_under $corner_name max $eco_margin] {
             set pin [get_pins -quiet $name]
             if {![llength $pin]} {
                 set pin [get_ports $name]
             }
             foreach {inst output} [path_cells $pin] {
                 set slack [endpoint_slack $pin]
-                if {$slack >= $setup_margin} {
+                if {$slack >= $eco_margin} {
                     break
                 }
                 set master [[$inst getMaster] getName]
@@ -252,7 +254,7 @@ proc swap_round {} {
                 }
                 set worst [sta::worst_slack -max]
                 replace_cell [$inst getName] $faster
-                if {[endpoint_slack $pin] > $slack && [sta::worst_slack -max] >= min($worst, $setup_margin)
+                if {[endpoint_slack $pin] > $slack && [sta::worst_slack -max] >= min($worst, $eco_margin)
                         && [get_property [get_pins $output] slack_min] >= $hold_margin} {
                     incr swaps
                 } else {
@@ -282,8 +284,8 @@ puts "eco: $swaps cells on paths under the setup margin took a faster threshold 
 # routed figure, so that ends which the route left just under the margin
 # keep their wires.
 global_route -start_incremental
-if {[sta::worst_slack -max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -skip_placing_again {*}$setup_options
+if {[sta::worst_slack -max] < $eco_margin} {
+    repair_timing -setup -setup_margin $eco_margin -skip_placing_again {*}$setup_options
 }
 if {[sta::worst_slack_cmd min] < min($hold_before, $hold_margin * 1e-12)} {
     repair_timing -hold -hold_margin $hold_margin -skip_placing_again

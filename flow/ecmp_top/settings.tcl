@@ -71,6 +71,10 @@ set block_clock_buffer BUFx4f_ASAP7_75t_L
 set clock_feed_span 80
 set clock_feed_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 5
+# Flat timing reads paths across a slice's edge up to 8.4 ps worse than the
+# top does on the views, because the port budgets count from a different
+# mean register arrival, so the top's ECO closes them to 12 ps.
+set eco_setup_margin 12
 set hold_margin 10
 set scan_enable_fanout 64
 
