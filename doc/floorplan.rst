@@ -191,11 +191,17 @@ way up on M5. The south edge faces the band at the top.
 Power grid
 ~~~~~~~~~~
 
-The rails are on M1 and M2. Pairs of M5 straps 0.12 um wide, 0.072 um
-apart, repeat every 5.4 um over the whole block and are its supply pins.
-At a pitch of 10.8 um the slice routed as well, but a rail then carried
-its current up to 10.8 um and the static drop reached 2.6%, against the
-slice's share of 0.5%.
+The rails are on M1 and M2. Pairs of M5 straps 0.12 um wide and 0.072 um
+apart repeat every 5.4 um over the whole block, and two more pairs in
+every 5.4 um run from 21.6 um up to the north edge, so that above the
+south pin band a pair stands every 1.8 um. All of them are the block's
+supply pins. The inner pairs stop short of the pin band because the south
+pins and their wires need the room between the straps: with pairs every
+2.16 um over the whole height, the router left 898 markers around the
+pins. Pairs every 5.4 um alone left the slice at 1.10% of static drop
+against its share of 0.5%, since a rail then fed the clock buffers of the
+channels from a stack up to 3.4 um away, and each stack from M2 to M5 has
+one cut a level. The grid and its figures are in runs/grid_ir.rst.
 The macros' M4 supply stripes run west to east across their full width, so
 every M5 strap over a macro crosses all of them, and the macro grid only
 adds the M4 to M5 vias. The flow stops if a macro gets no via of either
@@ -361,16 +367,26 @@ Power grid
 
 The band and the channels have M1 and M2 rails and M5 straps every
 10.8 um. The mesh is on M8 and M9, with straps 1.6 um wide and 1.0 um
-apart, and is the top's supply pins. Via stacks join every M8 strap to the
-slice M5 straps that it crosses and to the top's M5 straps. Vias from M5
-to M8 and from M8 to M9 use a cut pitch of 0.114 um, which the kit's
-spacing rules need.
+apart, M9 every 10 um and M8 every 5.4 um, and M9 is the top's supply
+pins. Via stacks join every M8 strap to the slice M5 straps that it
+crosses and to the top's M5 straps. Vias from M5 to M8 and from M8 to M9
+use a cut pitch of 0.114 um, which the kit's spacing rules need, and the
+stacks from M5 to M8 keep to five rows of cuts, since their M6 pads may be
+at most 0.64 um tall. A stack that an M8 strap only grazes at the end of
+an M5 strap would have fewer rows and break the V7 enclosure, so the grid
+script removes it.
 
-The mesh pitch was chosen by a drop analysis of the grid alone (``make
-ir-top``), before placement, with each slice drawing 5 W/mm2 over its
-outline at 0.63 V and bumps 16 um wide every 50 um for each supply. The
-band's cells are not placed yet and draw nothing in this run. The top's
-share of the drop is 2.5%.
+M8 runs twice as often as M9 because each slice takes its current from its
+M5 pin shapes only through these stacks. With M8 every 10 um and slice
+pins every 5.4 um, the pin shape between two stacks held three quarters
+of the top's drop in sign-off, which reads a slice's current at the
+middle of every pin shape (runs/grid_ir.rst).
+
+The mesh pitch of M9 was first chosen by a drop analysis of the grid
+alone (``make ir-top``), before placement, with each slice drawing
+5 W/mm2 over its outline at 0.63 V and bumps 16 um wide every 50 um for
+each supply. The band's cells are not placed yet and draw nothing in this
+run. The top's share of the drop is 2.5%.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +400,7 @@ share of the drop is 2.5%.
    * - 12 um
      - 1.83%
      - 2.30%
-   * - 10 um (used)
+   * - 10 um (used for M9)
      - 1.37%
      - 1.01%
    * - 8 um

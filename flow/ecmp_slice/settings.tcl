@@ -51,7 +51,7 @@ set strap_pitch 5.4
 set strap_offset 1.0
 set strap_clearance 0.192
 set inner_strap_offsets {2.8 4.6}
-set pin_band_height 21.6
+set pin_band_height 43.2
 
 # scan
 set scan_groups {core_clk {8 0}}
