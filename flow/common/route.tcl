@@ -70,7 +70,35 @@ if {$global_wns < 0 || $global_hold < 0} {
 }
 
 # detailed route
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1 {*}[tool_options detailed_route]
+# The router stops once its count of markers no longer falls, and a
+# further call goes on from its wires, so it is called up to twice more.
+proc router_markers {} {
+    if {![file exists $::reports/drc.rpt]} {
+        error "the router wrote no marker report"
+    }
+    set markers 0
+    set file [open $::reports/drc.rpt]
+    foreach line [split [read $file] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $file
+    return $markers
+}
+
+proc route_details {} {
+    for {set call 1} {$call <= 3} {incr call} {
+        detailed_route -output_drc $::reports/drc.rpt -droute_end_iter 64 -verbose 1 {*}[tool_options detailed_route]
+        set markers [router_markers]
+        puts "route: detailed route call $call left $markers markers"
+        if {$markers == 0} {
+            break
+        }
+    }
+}
+
+route_details
 
 # repair on extracted wires
 # The estimates on global routes miss long wires that the router bends
@@ -91,7 +119,7 @@ if {$routed_wns < 0 || $routed_hold < 0 || $has_blocks} {
     }
     detailed_placement
     global_route -end_incremental
-    detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1 {*}[tool_options detailed_route]
+    route_details
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $reports/$level.spef
     read_spef $reports/$level.spef
@@ -100,18 +128,7 @@ save_stage route
 
 # The router's own count of the markers it left. The stage keeps its
 # database either way, for an ECO, and the route gate judges the count.
-set markers 0
-if {[file exists $reports/drc.rpt]} {
-    set file [open $reports/drc.rpt]
-    foreach line [split [read $file] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
-        }
-    }
-    close $file
-} else {
-    error "the router wrote no marker report"
-}
+set markers [router_markers]
 puts "route: $markers router markers"
 
 # reports
