@@ -124,6 +124,10 @@ if {$routed_wns < 0 || $routed_hold < 0 || $has_blocks} {
     write_spef $reports/$level.spef
     read_spef $reports/$level.spef
 }
+if {[info exists inner_strap_offsets]} {
+    source [file dirname [info script]]/grid_cut.tcl
+    finish_cut_straps
+}
 save_stage route
 
 # The router's own count of the markers it left. The stage keeps its

@@ -40,7 +40,6 @@ proc inner_strap {box} {
     return [expr {$phase > 1.0 && $phase < $::strap_pitch - 0.5}]
 }
 set trimmed 0
-set dropped 0
 foreach net {VDD VSS} {
     set spans {}
     foreach swire [[$block findNet $net] getSWires] {
@@ -61,79 +60,23 @@ foreach net {VDD VSS} {
     }
     foreach swire [[$block findNet $net] getSWires] {
         foreach shape [$swire getWires] {
-            if {[$shape yMax] > $band_top} {
-                continue
-            }
-            if {[$shape isVia]} {
-                set via [$shape getBlockVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getTechVia]
-                }
-                set layer [$via getBottomLayer]
-            } else {
-                set layer [$shape getTechLayer]
-            }
-            if {[$layer getName] ni {M3 M4} && !([$shape isVia] && [$layer getName] eq "M2")} {
+            if {![$shape isVia] || [$shape yMax] > $band_top} {
                 continue
             }
             foreach span $spans {
-                if {[$shape xMax] > [lindex $span 0] && [$shape xMin] < [lindex $span 1]} {
+                if {[$shape xMin] >= [lindex $span 0] && [$shape xMax] <= [lindex $span 1]} {
                     odb::dbSBox_destroy $shape
                     break
                 }
             }
         }
     }
-
-    # An inner piece that meets no via, such as one in a macro's halo, has
-    # lost its only way to the rails, and goes with its pin shape.
-    set landings [dict create]
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach shape [$swire getWires] {
-            if {[$shape isVia]} {
-                set via [$shape getBlockVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getTechVia]
-                }
-                if {[[$via getTopLayer] getName] eq $strap_layer} {
-                    dict lappend landings [expr {([$shape xMin] + [$shape xMax]) / 2 / $dbu}] [$shape yMin]
-                }
-            }
-        }
-    }
-    set floating {}
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach shape [$swire getWires] {
-            if {[$shape isVia] || [[$shape getTechLayer] getName] ne $strap_layer || [$shape yMin] != $band_top} {
-                continue
-            }
-            set landed 0
-            for {set bin [expr {[$shape xMin] / $dbu}]} {$bin <= [$shape xMax] / $dbu} {incr bin} {
-                if {[dict exists $landings $bin]} {
-                    foreach y [dict get $landings $bin] {
-                        if {$y >= [$shape yMin] && $y < [$shape yMax]} {
-                            set landed 1
-                        }
-                    }
-                }
-            }
-            if {!$landed} {
-                lappend floating [$shape xMin]
-                odb::dbSBox_destroy $shape
-            }
-        }
-    }
-    incr dropped [llength $floating]
-
     foreach bterm [[$block findNet $net] getBTerms] {
         foreach pin [$bterm getBPins] {
             set shapes {}
             foreach box [$pin getBoxes] {
                 set y0 [$box yMin]
                 if {$y0 < $band_top && [inner_strap $box]} {
-                    if {[$box xMin] in $floating} {
-                        continue
-                    }
                     set y0 $band_top
                 }
                 lappend shapes [list [$box getTechLayer] [$box xMin] $y0 [$box xMax] [$box yMax]]
@@ -147,7 +90,7 @@ foreach net {VDD VSS} {
         }
     }
 }
-puts "pdn: $trimmed inner strap pieces cut back to [format %.2f $pin_band_height] um, $dropped without a via dropped"
+puts "pdn: $trimmed inner strap pieces cut back to [format %.2f $pin_band_height] um"
 if {$trimmed == 0} {
     error "no inner strap found in the pin band"
 }
@@ -174,11 +117,6 @@ foreach inst [$block getInsts] {
             error "[$inst getName] has no $net via"
         }
     }
-}
-
-# Both supplies must be in one piece after the cuts.
-foreach net {VDD VSS} {
-    check_power_grid -net $net
 }
 
 save_stage pdn
