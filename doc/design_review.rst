@@ -210,3 +210,36 @@ strengthened, and the fourth those found in the layout.
      - floorplan check (``make check-floorplan``); top bench run
        ``test=mbist`` and ``make mbist-status-bad``; routed top and
        sign-off timing (``runs/top_south_pins.rst``)
+   * - P-2
+     - The slice's static drop read 1.10% against its 0.5% share, and the
+       top's 7.56% against 2.5%: rails fed the channels' clock buffers from
+       stacks up to 3.4 um away, and each slice drew its current through
+       0.12 um pin shapes between M8 straps 10 um apart.
+     - high
+     - Slice strap pairs every 1.8 um over the north half (every 5.4 um
+       through the south pin half), M8 every 5.4 um at the top, so every
+       slice pin gets a stack every 5.4 um.
+     - sign-off ``ir`` of both levels (``runs/grid_ir.rst``)
+   * - P-3
+     - Via stacks that an M8 strap only grazes at the end of an M5 strap
+       had fewer rows and broke the V7 enclosure (V7.M7.EN.1) in the first
+       whole run of the top.
+     - medium
+     - The top's grid script removes such stacks.
+     - sign-off ``drc`` of the top (windows) and the grid script's count
+   * - P-4
+     - Register-file inputs reached 573 ps of slew against the macros'
+       227 ps limit, because the layout tool applies no library default
+       limit to a macro's pins.
+     - medium
+     - The layout reads macro views with the limit on every input, so
+       repair holds it.
+     - flat timing's ``macro_slew`` rows (``make flat-timing``)
+   * - P-5
+     - The top missed setup by 3.7 ps at sign-off on three endpoints after
+       routing, with no step left to mend a routed database.
+     - medium
+     - An ECO stage after routing at both levels swaps threshold voltages
+       and repairs what is left on the failing paths, then routes the
+       changed nets again.
+     - ``runs/eco.rst``; sign-off ``slack`` of the top
