@@ -29,12 +29,14 @@ the paths and the cause.
      -
      -
      -
+     -
      - 9,568 to 10,474
    * - :doc:`synthesis_derate` (before)
      - slice
      - placement
      - -51.8
      - -481.6
+     -
      -
      -
      -
@@ -46,10 +48,12 @@ the paths and the cause.
      - +26.2
      -
      -
+     -
    * - :doc:`top_channels` (before)
      - top
      - placement
      - -189
+     -
      -
      -
      -
@@ -62,9 +66,11 @@ the paths and the cause.
      - +25.1
      - 0
      -
+     -
    * - :doc:`top_grid_ir`
      - top
      - grid only
+     -
      -
      -
      -

@@ -171,3 +171,64 @@ only show how much of the budget the slice leaves.
 
 The report lines are in
 ``runs/excerpts/flat_timing.txt``.
+
+Closure layouts
+---------------
+
+The run was repeated on the layouts with the new grids, the south test
+pins and the ECO stage at both levels (slice WNS +14.9 ps, top +8.0 ps
+after its ECO, both by their own views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow (ps)
+     - Setup TNS (ps)
+     - Hold, slow (ps)
+     - Setup, fast (ps)
+     - Hold, fast (ps)
+   * - func
+     - -18.2
+     - -180.3
+     - +17.5
+     - +135.9
+     - +9.4
+   * - mbist
+     - -18.2
+     - -180.3
+     - +17.5
+     - +135.9
+     - +9.4
+   * - shift
+     - +4,866.7
+     - 0
+     - +17.5
+     - +5,422.4
+     - +9.4
+
+No slew, load or macro input limit is broken in any mode. ``mbist_done``
+no longer misses, since its port now has two cycles. Every miss is an
+east output of a slice, worst ``u_slice1/east_result[19]`` to
+``east1_result[19]``::
+
+   514.8  514.8   clock network delay (propagated)
+    58.3  573.2 ^ u_slice1/east_result[19]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    67.2  640.4 ^ u_slice1/rebuffer12662/Y (BUFx2_ASAP7_75t_L)
+    76.1  716.5 v u_slice1/rebuffer7549/Y (INVx3_ASAP7_75t_L)
+    84.1  800.6 v u_slice1/output6473/Y (BUFx2_ASAP7_75t_L)
+    45.9  846.4 v output11169/Y (BUFx2_ASAP7_75t_SL)
+   440.3 1167.3   clock network delay (propagated)
+  -327.0  832.7   output external delay
+          -18.2   slack (VIOLATED)
+
+The port budget counts from the mean register arrival. Flat, over the
+registers of both levels, that is 440.3 ps at the slow corner; the top
+alone, over its own registers, takes 465.2 ps. The top's ECO closes its
+paths to 12 ps and reached +8.0 ps, which leaves these ports 10 to 18 ps
+short flat. Inside the slice the path takes 228 ps from clock to pin,
+because the slice's own east budget leaves such paths 120 to 170 ps of
+slack there (``make level-paths``). A
+tighter east budget in the slice's constraints would close it; that
+re-synthesizes the slice and was not taken in this pass, so the miss
+stays on the pending list.
