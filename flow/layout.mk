@@ -3,7 +3,7 @@ PNR_HOOKS ?= tools/layout_hooks.tcl
 export PNR_HOOKS
 # macro timing views with their slew limit on every input
 MACRO_LIBS = $(foreach macro,fakeram7_256x32 fakeregfile_128x64,build/macro_libs/$(macro).lib)
-build/macro_libs/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_limits.py
+$(MACRO_LIBS): build/macro_libs/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_limits.py
 	@mkdir -p $(@D)
 	scripts/macro_limits.py $< $@
 
