@@ -117,3 +117,49 @@ Away from the buffers, the worst drop is 4.1 mV (0.59%), in the rows
 between straps, so meeting 0.5% also needs a denser or wider grid.
 
 The report lines are in ``runs/excerpts/slice_signoff.txt``.
+
+Closure run
+-----------
+
+The slice with its new grid (strap pairs every 1.8 um over the north
+half, runs/grid_ir.rst), the macro input slew limit, the south pin groups
+in anchor order and the ECO stage was judged whole with ``signoff run
+signoff/ecmp_slice.toml --record -j 6`` on the layout of commit
+``1ce6234``. The run took 46 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Note
+   * - slack
+     - pass
+     - setup +30.0 ps (SS), hold +9.1 ps (FF), the same in func and mbist;
+       shift setup +3,740 ps
+   * - ir
+     - pass
+     - 0.42% (2.9 mV) against 0.5%, fed over 113 VDD and 116 VSS pin
+       shapes on M5
+   * - grid, routing, drc, lvs
+     - pass
+     - no router marker; drc has no violation
+   * - electrical, corners, parasitics, clocks
+     - pass
+     - clock skew 23.9 ps, port skew 9.1 ps, mean arrival 254 ps at SS
+   * - bench, coverage, mutants, gatesim, rtl, equiv
+     - pass
+     - lines 99.6%, branches 97.9%, mutants 90% (control 100%)
+   * - power
+     - pass
+     - 128.4 mW, 111.1 mW of it in the macros
+   * - everything else
+     - pass or not applicable
+     - 28 passed; frozen, antenna, rebuilt, levels, faults and record
+       not applicable
+
+The verdict is SIGNOFF PASS. The excerpt is in
+``runs/excerpts/slice_signoff.txt`` and the figures in ``runs/signoff.csv``.
+Cells grew from 44,839 synthesized to 53,292 placed (taps and fill
+excluded); the die is 231.12 x 80.19 um (18,534 um2 against the 18,600 um2
+goal) at 67.5% utilization.
