@@ -106,12 +106,14 @@ final-top: build/ecmp_top/final/ecmp_top.gds
 abstract-top: $(TOP_VIEWS)
 
 # hand-off
-# What chip integration takes: the top's GDS with the slices merged, its
-# LEF and Liberty at each corner, both levels' netlists and extracted
-# parasitics, and the constraints. MANIFEST gives each file's sha256.
+# What chip integration takes: the top's GDS with the slices merged, the
+# LEF and Liberty at each corner of both levels, both levels' netlists and
+# extracted parasitics, and the constraints, whose modes are chosen by
+# SIGNOFF_MODE. MANIFEST gives each file's sha256.
 HANDOFF = build/handoff
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,ecmp_top.gds ecmp_top.lef ecmp_top_slow.lib ecmp_top_typical.lib \
-    ecmp_top_fast.lib ecmp_top.v ecmp_slice.v ecmp_top.spef ecmp_slice.spef ecmp_top.sdc ecmp_slice.sdc)
+    ecmp_top_fast.lib ecmp_slice.lef ecmp_slice_slow.lib ecmp_slice_typical.lib ecmp_slice_fast.lib \
+    ecmp_top.v ecmp_slice.v ecmp_top.spef ecmp_slice.spef ecmp_top.sdc ecmp_slice.sdc)
 
 define handoff_copy
 $(HANDOFF)/$(1): $(2)
@@ -120,6 +122,7 @@ $(HANDOFF)/$(1): $(2)
 endef
 $(eval $(call handoff_copy,ecmp_top.gds,build/ecmp_top/final/ecmp_top.gds))
 $(foreach view,ecmp_top.lef ecmp_top_slow.lib ecmp_top_typical.lib ecmp_top_fast.lib,$(eval $(call handoff_copy,$(view),build/ecmp_top/abstract/$(view))))
+$(foreach view,ecmp_slice.lef ecmp_slice_slow.lib ecmp_slice_typical.lib ecmp_slice_fast.lib,$(eval $(call handoff_copy,$(view),build/ecmp_slice/abstract/$(view))))
 $(foreach level,ecmp_top ecmp_slice,$(eval $(call handoff_copy,$(level).sdc,constraints/$(level).sdc)))
 
 # The slow session of each level's views extracts the parasitics that are
