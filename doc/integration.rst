@@ -33,8 +33,9 @@ east outputs are valid 400 ps after it (727 ps less the 327 ps that the
 traffic manager is given). AHB-Lite signals have 1.1 ns each way on the
 2.0 ns fabric clock. Every input is timed with a ``BUFx2`` driver and every
 output with a 4 fF load. Signals use M1 to M7 inside the block. M8 and M9
-carry the supply mesh at a 10 um pitch, which the chip's bumps must feed
-from above.
+carry the supply mesh, M9 every 10 um and M8 every 5.4 um, with M9 as the
+supply pins, which the chip's bumps must feed from above. Sign-off takes
+every M9 strap as fed; the top's own share of the static drop is 2.5%.
 
 Clocks and resets
 -----------------
@@ -107,9 +108,40 @@ so it must read ``mbist_fail`` only while it sees ``mbist_done`` high.
 Views
 -----
 
-The block is not yet routed, so no GDS, LEF, Liberty, SPEF or final
-netlist is handed over. The Makefile builds them once the routing stages
-exist. The slice's LEF and Liberty views of the placed slice are written by
-``make abstract-slice`` for the top's own placement. They are estimates,
-because the slice is not routed and its macros have typical-only timing
-views.
+``make handoff`` builds the views in ``build/handoff`` from the final
+layouts and lists each file's sha256 in ``MANIFEST``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Made by
+     - Note
+   * - ``ecmp_top.gds``
+     - the top's final stage, with the slice's GDS merged six times
+     - the macros are drawn as their LEF draws them, since the kit has no
+       layout for them
+   * - ``ecmp_top.lef``, ``ecmp_slice.lef``
+     - the timing view stage of each level
+     - supply pins on M9 (top) and M5 (slice)
+   * - ``ecmp_top_CORNER.lib``, ``ecmp_slice_CORNER.lib``
+     - the timing view stage, slow, typical and fast, each corner in a
+       session of its own and from the constraints without the port driver
+     - figures through a macro rest on its typical-only view and are
+       estimates
+   * - ``ecmp_top.v``, ``ecmp_slice.v``
+     - the final database of each level
+     - the slice is instantiated six times in the top's netlist
+   * - ``ecmp_top.spef``, ``ecmp_slice.spef``
+     - the extraction of the timing view stage
+     - the kit's extraction rules are the same at every corner, so one
+       file serves all three
+   * - ``ecmp_top.sdc``, ``ecmp_slice.sdc``
+     - the constraints of each level
+     - ``SIGNOFF_MODE`` (func, mbist, shift) chooses the mode; unset, the
+       file gives all modes at once, as the layout used them
+
+The slice's views come from its ECO stage, which is the routed slice
+before fill, and the top was placed and routed on them. The top's views
+come from its final stage. Flat timing of both levels with their
+parasitics is ``make flat-timing`` (runs/flat_timing.rst).
