@@ -265,3 +265,57 @@ the paths and the cause.
      -
      -
      - slice 27 of 30, top 26 of 30
+   * - :doc:`grid_ir` (slice, pairs every 2.16 um)
+     - slice
+     - detailed route
+     -
+     -
+     -
+     -
+     - 898
+     -
+   * - :doc:`grid_ir` (slice, inner pairs from 43.2 um)
+     - slice
+     - detailed route
+     - +14.8
+     - 0
+     - +9.4
+     - 0 edges
+     - 0
+     - die 18,534
+   * - :doc:`grid_ir` (top, M8 every 5.4 um)
+     - top
+     - sign-off ir
+     -
+     -
+     -
+     -
+     -
+     - 0.97%
+   * - :doc:`eco` (top)
+     - top
+     - ECO
+     - +8.0
+     - 0
+     - +10.1
+     -
+     - 0
+     - routed -0.7
+   * - :doc:`slice_signoff` (closure)
+     - slice
+     - sign-off
+     - +30.0
+     - 0
+     - +9.1
+     -
+     - 0
+     - IR 0.42%, SIGNOFF PASS
+   * - :doc:`flat_timing` (closure)
+     - both
+     - flat timing
+     - -18.2
+     - -180.3
+     - +9.4
+     -
+     -
+     -
