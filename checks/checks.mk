@@ -5,9 +5,11 @@ longest_chain = $$(awk '{ if ($$6 > n) n = $$6 } END { print n + 0 }' $(1))
 
 .PHONY: checks checks-bad scan-sim-slice scan-sim-top reset-check-slice reset-check-top \
     flat-timing flat-timing-estimate scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad \
-    route-gate-slice route-gate-top route-gate-bad level-paths added-cells views-driver-bad mbist-status-bad
+    route-gate-slice route-gate-top route-gate-bad level-paths added-cells views-driver-bad mbist-status-bad \
+    bist-runs bist-runs-bad
 checks: scan-sim-slice scan-sim-top reset-check-slice reset-check-top flat-timing
-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad route-gate-bad views-driver-bad mbist-status-bad
+checks-bad: scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad route-gate-bad views-driver-bad mbist-status-bad \
+    bist-runs-bad
 
 # cell models
 $(CELL_MODELS)/models.f: checks/cell_models.sh
@@ -97,6 +99,47 @@ flat-timing-estimate:
 	$(call write_netlist,ecmp_top,place,build/flat/estimated/inputs,estimated)
 	$(call flat_timing,build/flat/estimated/inputs,build/flat/estimated,estimated)
 
+# memory bist runs of the top testbench
+# The cell models change a register's output 1 ns after its edge, so the
+# netlists run with a core period of 1.5 ns. At 727 ps every register
+# stage would take two cycles. The RTL runs at both periods.
+BIST = build/bist
+BIST_RUNS = checks/bist_runs.txt
+BIST_BENCH = tb/ecmp_model_pkg.sv tb/ecmp_top_tb.sv checks/mbist_flag_log.sv
+BIST_NETLIST_PERIOD = 1.5
+
+# runs of a table: table, file list, top function, log folder, core period
+# A run with no index is the workload, whose march has no fault.
+define bist_runs
+	@mkdir -p $(4)
+	set -f; grep -v '^#' $(1) | while read -r name index pattern bit value; do \
+	    [ -n "$$name" ] || continue; \
+	    if [ "$$index" = - ]; then \
+	        plusargs="+test=workload"; \
+	    else \
+	        plusargs="+test=mbist +fault_macro=$$pattern +fault_bit=$$bit +fault_value=$$value +fault_index=$$index"; \
+	    fi; \
+	    $(CHECK_TIMEOUT) $(call $(3),$(2),ecmp_top_tb,$$plusargs +period_ns=$(5)) </dev/null >$(4)/$$name.log 2>&1; \
+	    echo $$? >$(4)/$$name.rc; \
+	done
+endef
+
+# Writing a netlist uses one thread, whatever the layout tool is given.
+bist-runs bist-runs-bad: THREADS = 2
+
+bist-runs: $(CELL_MODELS)/models.f
+	rm -rf $(BIST) && mkdir -p $(BIST)
+	$(call write_netlist,ecmp_slice,final,$(BIST),none)
+	$(call write_netlist,ecmp_top,final,$(BIST),none)
+	checks/rtl_files.py ecmp_top rtl $(BIST_BENCH) >$(BIST)/rtl.f
+	printf '%s\n' -f $(CELL_MODELS)/models.f $(SIM_MACROS) $(BIST)/ecmp_slice.v $(BIST)/ecmp_top.v $(BIST_BENCH) >$(BIST)/netlist.f
+	$(call bist_runs,$(BIST_RUNS),$(BIST)/rtl.f,sim_rtl,$(BIST)/rtl_0.727,0.727)
+	$(call bist_runs,$(BIST_RUNS),$(BIST)/rtl.f,sim_rtl,$(BIST)/rtl_$(BIST_NETLIST_PERIOD),$(BIST_NETLIST_PERIOD))
+	$(call bist_runs,$(BIST_RUNS),$(BIST)/netlist.f,sim_netlist,$(BIST)/netlist_$(BIST_NETLIST_PERIOD),$(BIST_NETLIST_PERIOD))
+	checks/bist_summary.py $(BIST_RUNS) $(BIST)/rtl_0.727 $(BIST)/rtl_$(BIST_NETLIST_PERIOD) $(BIST)/netlist_$(BIST_NETLIST_PERIOD) \
+	    >$(BIST)/summary.txt || { cat $(BIST)/summary.txt; exit 1; }
+	@cat $(BIST)/summary.txt
+
 # bad inputs
 # Each of these passes only when its check fails on a broken input in the
 # way that it should.
@@ -146,6 +189,21 @@ mbist-status-bad:
 	@grep -h '^ERROR run mbist' $(MBIST_BAD)/ecmp_top.log
 	@grep -q 'mbist_fail changed to 0 beside mbist_done 0, 1 before' $(MBIST_BAD)/ecmp_top.log
 	@echo "mbist-status-bad: the fail pin changing as mbist_done fell was caught"
+
+# The fault is planted in bin map 1 of slice 1 (index 13) while the run
+# expects index 12, so the flags read back differ.
+BIST_BAD = build/checks/bist_bad
+
+bist-runs-bad:
+	rm -rf $(BIST_BAD) && mkdir -p $(BIST_BAD)
+	checks/rtl_files.py ecmp_top rtl $(BIST_BENCH) >$(BIST_BAD)/rtl.f
+	$(call bist_runs,tests/cases/bist_fault_bad.txt,$(BIST_BAD)/rtl.f,sim_rtl,$(BIST_BAD)/rtl_0.727,0.727)
+	! checks/bist_summary.py tests/cases/bist_fault_bad.txt $(BIST_BAD)/rtl_0.727 >$(BIST_BAD)/summary.txt
+	@cat $(BIST_BAD)/summary.txt
+	@grep -q '^ERROR run mbist .*MBIST_FAIL 0*2000, expected 0*1000$$' $(BIST_BAD)/rtl_0.727/slice1_map1_as_map0.log
+	@grep -q ' flags 13 .*FAIL .*flags 13, expected 12' $(BIST_BAD)/summary.txt
+	@grep -qx '0 passed, 1 failed' $(BIST_BAD)/summary.txt
+	@echo "bist-runs-bad: the flag of the wrong macro was caught"
 
 FLAT_BAD = build/checks/flat_bad
 
