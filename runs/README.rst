@@ -265,3 +265,13 @@ the paths and the cause.
      -
      -
      - slice 27 of 30, top 26 of 30
+   * - :doc:`bist`
+     - both
+     - function
+     -
+     -
+     -
+     -
+     -
+     - March C- 2,581 cycles (RTL), 2,578 (final netlists at 1.5 ns), 21
+       of 21 runs
