@@ -5,9 +5,11 @@ longest_chain = $$(awk '{ if ($$6 > n) n = $$6 } END { print n + 0 }' $(1))
 
 .PHONY: checks checks-bad scan-sim-slice scan-sim-top reset-check-slice reset-check-top \
     flat-timing flat-timing-estimate scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad \
-    route-gate-slice route-gate-top route-gate-bad level-paths added-cells views-driver-bad mbist-status-bad
+    route-gate-slice route-gate-top route-gate-bad level-paths added-cells views-driver-bad mbist-status-bad \
+    pin-budgets pin-budgets-bad
 checks: scan-sim-slice scan-sim-top reset-check-slice reset-check-top flat-timing
-checks-bad: scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad route-gate-bad views-driver-bad mbist-status-bad
+checks-bad: scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad route-gate-bad views-driver-bad mbist-status-bad \
+    pin-budgets-bad
 
 # cell models
 $(CELL_MODELS)/models.f: checks/cell_models.sh
@@ -246,3 +248,42 @@ views-driver-bad:
 	    >build/checks/views_driver_bad.log 2>&1
 	@grep -h 'would be written with' build/checks/views_driver_bad.log
 	@echo "views-driver-bad: the port drivers were refused"
+
+# worst slack of each slice pin group in func mode, in the slice alone, in
+# the top on the slices' views and flat. Figures only, no verdict.
+PIN_BUDGETS = build/pin_budgets
+PIN_BUDGET_THREADS = 2
+pin_budget_run = SIGNOFF_MODE=func BUDGET_VIEW=$(1) CORNER=$(2) IN_DIR=build/flat/inputs OUT=$(PIN_BUDGETS)/$(3).txt \
+    $(CHECK_TIMEOUT) $(call pnr,$(PIN_BUDGET_THREADS)) checks/pin_budgets.tcl >$(PIN_BUDGETS)/$(3).log 2>&1 \
+    || { tail -n 20 $(PIN_BUDGETS)/$(3).log; exit 1; }
+
+pin-budgets:
+	@for file in ecmp_slice.v ecmp_slice.spef ecmp_top.v ecmp_top.spef; do \
+	    test -f build/flat/inputs/$$file || { echo "missing build/flat/inputs/$$file, run make flat-timing first"; exit 1; }; \
+	done
+	@for level in ecmp_slice ecmp_top; do \
+	    test -f build/$$level/final/$$level.odb || { echo "missing build/$$level/final/$$level.odb"; exit 1; }; \
+	done
+	rm -rf $(PIN_BUDGETS) && mkdir -p $(PIN_BUDGETS)
+	for view in slice top; do \
+	    for corner in slow fast; do \
+	        $(call pin_budget_run,$$view,$$corner,$${view}_$$corner); \
+	    done; \
+	done
+	$(call pin_budget_run,flat,slow,flat)
+	checks/budget_table.py $(PIN_BUDGETS) >$(PIN_BUDGETS)/table.txt || { cat $(PIN_BUDGETS)/table.txt; exit 1; }
+	@cat $(PIN_BUDGETS)/table.txt
+
+# A group that matches no pin must stop the run before it writes a figure.
+PIN_BUDGETS_BAD = build/checks/pin_budgets_bad
+
+pin-budgets-bad:
+	rm -rf $(PIN_BUDGETS_BAD) && mkdir -p $(PIN_BUDGETS_BAD)
+	! BUDGET_GROUPS='west west_* lnk lnk_*' SIGNOFF_MODE=func BUDGET_VIEW=slice CORNER=slow IN_DIR=build/flat/inputs \
+	    OUT=$(PIN_BUDGETS_BAD)/slice_slow.txt $(CHECK_TIMEOUT) $(call pnr,$(PIN_BUDGET_THREADS)) checks/pin_budgets.tcl \
+	    >$(PIN_BUDGETS_BAD)/slice_slow.log 2>&1
+	@grep -h 'matches no pin' $(PIN_BUDGETS_BAD)/slice_slow.log
+	@grep -q 'group lnk (lnk_\*) matches no pin in the slice view' $(PIN_BUDGETS_BAD)/slice_slow.log
+	! checks/budget_table.py $(PIN_BUDGETS_BAD) >$(PIN_BUDGETS_BAD)/table.txt
+	@cat $(PIN_BUDGETS_BAD)/table.txt
+	@echo "pin-budgets-bad: the group that matches no pin stopped the run"
