@@ -222,13 +222,15 @@ east output of a slice, worst ``u_slice1/east_result[19]`` to
   -327.0  832.7   output external delay
           -18.2   slack (VIOLATED)
 
-The port budget counts from the mean register arrival. Flat, over the
-registers of both levels, that is 440.3 ps at the slow corner; the top
-alone, over its own registers, takes 465.2 ps. The top's ECO closes its
-paths to 12 ps and reached +8.0 ps, which leaves these ports 10 to 18 ps
-short flat. Inside the slice the path takes 228 ps from clock to pin,
-because the slice's own east budget leaves such paths 120 to 170 ps of
-slack there (``make level-paths``). A
-tighter east budget in the slice's constraints would close it; that
-re-synthesizes the slice and was not taken in this pass, so the miss
-stays on the pending list.
+The port budget counts from the mean register arrival. Flat, that is
+440.3 ps at the slow corner; the top alone, over its own registers, takes
+465.2 ps. The same pin meets its budget at each level: ``make
+pin-budgets`` gives the east group +14.5 ps in the slice alone, inside
+its 360 ps, and +7.3 ps at the top on the slice's views (an estimate, as
+the views stand in for the slice), against -18.2 ps flat. The top's ECO
+closes its paths to 12 ps and reached +8.0 ps. The flat figure is lower
+by the earlier reference and by the slice register's arrival, 514.8 ps,
+against the slice's own mean. No fix was found in this pass: the slice's
+east budget would have to be tightened by the difference between the
+references, which re-synthesizes the slice, or the top's tree would have
+to bring the references together. The miss stays on the pending list.
