@@ -233,4 +233,11 @@ by the earlier reference and by the slice register's arrival, 514.8 ps,
 against the slice's own mean. No fix was found in this pass: the slice's
 east budget would have to be tightened by the difference between the
 references, which re-synthesizes the slice, or the top's tree would have
-to bring the references together. The miss stays on the pending list.
+to bring the references together. The top's tree aims each slice's
+clock pin with an insertion of 267.4 ps, the midpoint of the slice view's
+shortest and longest clock tree paths, which the macros' late clock pins
+raise, while the slice's registers arrive 254 ps after its pin on average
+at the slow corner (its sign-off figure ``clock_arrival_core_clk``). That
+puts the slices' registers ahead of the band's and pulls the flat mean
+down; aiming the pins with the registers' own mean is the next step. The
+miss stays on the pending list.
