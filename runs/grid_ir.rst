@@ -189,3 +189,15 @@ M9 at 2.0 um every 6 um changed the figure by 0.04%, so M9 stays. Wider
 slice straps would allow two columns of cuts, but 0.168 um is not a width
 that the kit allows on M5 (0.12 um, then 0.216 um), and the slice's own
 drop does not need them.
+
+Sign-off figures
+----------------
+
+The tables above come from scratch runs of the solver on copies of the
+grids, not from sign-off. The whole sign-off runs of the closure layouts
+(commit ``1ce6234``) read 0.42% (2.9 mV) in the slice and 1.79% (12.6 mV)
+at the top, 2.21% together against the 3% per rail. The top's figure is
+higher than the scratch estimate because the route stage drops the 27
+inner pieces that meet no via, and sign-off then takes the slice's
+current on fewer pin shapes. ``make ir-top``, the grid-only check with
+bumps, was not run again on these grids.

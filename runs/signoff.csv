@@ -17,17 +17,17 @@ ecmp_slice,wire_length_um,450154
 ecmp_top,bench_max_latency_cycles,9
 ecmp_top,bench_mbist_cycles,2581
 ecmp_top,bench_results_per_kcycle,875
-ecmp_top,cell_area_um2,6846.18
+ecmp_top,cell_area_um2,6667.22
 ecmp_top,core_area_um2,143379
 ecmp_top,die_area_um2,143379
-ecmp_top,excepted_endpoints,960
-ecmp_top,exceptions,15
-ecmp_top,hold_slack_ns,0.008151
+ecmp_top,excepted_endpoints,968
+ecmp_top,exceptions,17
+ecmp_top,hold_slack_ns,0.010027
 ecmp_top,max_delays_ns,12.727
-ecmp_top,multicycles,34
+ecmp_top,multicycles,37
 ecmp_top,period_ns,0.727
-ecmp_top,power_mw,786.719
-ecmp_top,setup_slack_ns,-0.00372
-ecmp_top,synth_cells,26440
+ecmp_top,power_mw,789.24
+ecmp_top,setup_slack_ns,0.008567
+ecmp_top,synth_cells,26399
 ecmp_top,timed_endpoints,53792
-ecmp_top,wire_length_um,766307
+ecmp_top,wire_length_um,655602

@@ -155,3 +155,54 @@ that change the RTL bench passed from random, zero and one starts, and
 ``--only gatesim`` passed all 24 runs on both netlists.
 
 The report lines of both runs are in ``runs/excerpts/top_signoff.txt``.
+
+Closure run
+-----------
+
+The top on the slice's closure layout, with M8 every 5.4 um, short
+stacks removed (runs/grid_ir.rst), the scan and BIST pins on the south
+edge (runs/top_south_pins.rst) and the ECO stage (runs/eco.rst), was judged
+whole with ``signoff run signoff/ecmp_top.toml --record -j 8`` on the
+layouts of commit ``1ce6234``, after the slice's own whole run had said
+SIGNOFF PASS on the same GDS and RTL. The run took 50 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Note
+   * - slack
+     - pass
+     - setup +8.6 ps (SS), hold +10.0 ps (FF), the same in func and
+       mbist; shift setup +4,958 ps; timed on the slice's views
+   * - ir
+     - pass
+     - 1.79% (12.6 mV) against 2.5%, fed over the 25 M9 pin shapes of
+       each supply
+   * - routing, drc, lvs
+     - pass
+     - no router marker; the deck ran on 297 of the 1,482 windows
+   * - levels
+     - pass
+     - the slice's whole run says SIGNOFF PASS on the same GDS and RTL
+   * - electrical, corners, parasitics, clocks
+     - pass
+     - clock skew 25.7 ps, port skew 6.9 ps
+   * - bench, coverage, mutants, gatesim, rtl, equiv
+     - pass
+     - lines 99.1%, branches 96.3%, mutants 93.3% (control 75%), March C-
+       2,581 cycles
+   * - power
+     - pass
+     - 789.2 mW with the six slices
+   * - everything else
+     - pass or not applicable
+     - 29 passed; frozen, antenna, rebuilt, faults and record not
+       applicable
+
+The verdict is SIGNOFF PASS. The excerpt is in
+``runs/excerpts/top_signoff.txt`` and the figures in ``runs/signoff.csv``.
+The static drops of the two levels add to 2.21% against the 3% per rail.
+Flat timing of the same layouts still misses by 18.2 ps
+(runs/flat_timing.rst), and it is not part of this verdict.
