@@ -329,3 +329,12 @@ the paths and the cause.
      -
      - March C- 2,581 cycles (RTL), 2,578 (final netlists at 1.5 ns), 21
        of 21 runs
+   * - :doc:`top_signoff` (closure)
+     - top
+     - sign-off
+     - +8.6
+     - 0
+     - +10.0
+     -
+     - 0
+     - IR 1.79%, SIGNOFF PASS
