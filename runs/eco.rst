@@ -149,3 +149,16 @@ after DRT-1231 has not run. The ECO layout had no design rule check, LVS or
 gate-level simulation, and no whole sign-off run. The swapped cells keep their footprint, but the boundaries of
 their threshold-voltage implants changed and were not checked against
 the deck.
+
+Closure layouts
+---------------
+
+On the closure layouts (commit ``1ce6234``) the top's stage works to a
+margin of its own, 12 ps, because flat timing reads paths across a slice's
+edge worse than the top does on the views. The routed top stood at
+-0.7 ps with 281 endpoints under the margin; after the stage it reads
++8.0 ps at the slow corner and hold +10.1 ps, with no router marker. The
+slice had no endpoint under its 5 ps margin and passed through. Both
+whole sign-off runs of these layouts, DRC and LVS included, said SIGNOFF
+PASS (runs/slice_signoff.rst, runs/top_signoff.rst), which checks the
+swapped cells that the earlier runs left unchecked.
