@@ -160,5 +160,6 @@ edge worse than the top does on the views. The routed top stood at
 +8.0 ps at the slow corner and hold +10.1 ps, with no router marker. The
 slice had no endpoint under its 5 ps margin and passed through. Both
 whole sign-off runs of these layouts, DRC and LVS included, said SIGNOFF
-PASS (runs/slice_signoff.rst, runs/top_signoff.rst), which checks the
-swapped cells that the earlier runs left unchecked.
+PASS (runs/slice_signoff.rst, runs/top_signoff.rst). The top's DRC ran on
+297 of its 1,482 windows, so the swapped cells' implant edges were checked
+only where a window fell.
