@@ -193,15 +193,20 @@ Power grid
 
 The rails are on M1 and M2. Pairs of M5 straps 0.12 um wide and 0.072 um
 apart repeat every 5.4 um over the whole block, and two more pairs in
-every 5.4 um run from 21.6 um up to the north edge, so that above the
-south pin band a pair stands every 1.8 um. All of them are the block's
-supply pins. The inner pairs stop short of the pin band because the south
-pins and their wires need the room between the straps: with pairs every
-2.16 um over the whole height, the router left 898 markers around the
-pins. Pairs every 5.4 um alone left the slice at 1.10% of static drop
-against its share of 0.5%, since a rail then fed the clock buffers of the
-channels from a stack up to 3.4 um away, and each stack from M2 to M5 has
-one cut a level. The grid and its figures are in runs/grid_ir.rst.
+every 5.4 um run from 43.2 um up to the north edge, so that over the
+north half, with the macros, the channels and most clock buffers, a pair
+stands every 1.8 um. All of them are the block's supply pins, except 27
+inner pieces in the macros' halos that meet no via and are dropped. The
+south half keeps the wider pitch because the south pins and their wires
+need the room between the straps: with pairs every 2.16 um over the whole
+height, the router left 898 markers around the pins, and with the inner
+pairs from 21.6 um up to 799. Pairs every 5.4 um alone left the slice at
+1.10% of static drop against its share of 0.5%, since a rail then fed the
+clock buffers of the channels from a stack up to 3.4 um away, and each
+stack from M2 to M5 has one cut a level. The grid script cuts the inner
+pairs; the route stage clears their stacks below the cut once the routes
+are in. The grid and its figures are in runs/grid_ir.rst.
+
 The macros' M4 supply stripes run west to east across their full width, so
 every M5 strap over a macro crosses all of them, and the macro grid only
 adds the M4 to M5 vias. The flow stops if a macro gets no via of either

@@ -468,7 +468,7 @@ Power and intervals
 
 The IR-drop limit is shared between the levels because their drops add. The
 slice's M5 straps are short, so it gets 0.5%, which its grid meets with a
-strap pair every 1.8 um above its south pin band. The rest, 2.5%, is the
+strap pair every 1.8 um over its north half. The rest, 2.5%, is the
 top's, whose M8 and M9 mesh must carry about 5 W/mm2 from the bumps to
 the slices' M5 pins through a via stack at every crossing of M8.
 

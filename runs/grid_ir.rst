@@ -42,7 +42,7 @@ The band's own cells lost at most 6.9 mV in the same run. The thin pin
 shape between two M8 straps 10 um apart held three quarters of the drop,
 and the stacks most of the rest. The cure is more pin shapes, each with a
 stack close to every point of it: M8 every 5.4 um over the slices and
-slice strap pairs every 1.8 um above its south pin band.
+slice strap pairs every 1.8 um over its north half.
 
 Slice: where the drop was
 -------------------------
