@@ -239,5 +239,35 @@ shortest and longest clock tree paths, which the macros' late clock pins
 raise, while the slice's registers arrive 254 ps after its pin on average
 at the slow corner (its sign-off figure ``clock_arrival_core_clk``). That
 puts the slices' registers ahead of the band's and pulls the flat mean
-down; aiming the pins with the registers' own mean is the next step. The
-miss stays on the pending list.
+down.
+
+Aiming the pins with the registers' own mean was tried on a copy of the
+closure build: the top's tree was built again with an insertion of
+254 ps, and the top routed, passed its ECO and was timed flat. It was not
+taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice insertion
+     - Top after ECO (ps)
+     - Flat setup (ps)
+     - Flat TNS (ps)
+     - Reference, launch of ``east1_result[19]`` (ps)
+   * - 267.4 (closure layouts)
+     - +8.0
+     - -18.2
+     - -180.3
+     - 440.3, 514.8
+   * - 254.0 (trial)
+     - -3.2
+     - -17.6
+     - -94.0
+     - 451.6, 519.4
+
+The later aim moved the flat reference up by 11 ps, but the slices'
+registers, which launch these paths, moved with it, and the top alone
+lost its margin. The two attempts so far are the top's ECO margin and this
+aim. The one left is a tighter east budget in the slice's constraints, by
+the difference between the references, which re-synthesizes and
+re-routes the slice. The miss stays on the pending list.
