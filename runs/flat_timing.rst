@@ -267,7 +267,22 @@ taken.
 
 The later aim moved the flat reference up by 11 ps, but the slices'
 registers, which launch these paths, moved with it, and the top alone
-lost its margin. The two attempts so far are the top's ECO margin and this
-aim. The one left is a tighter east budget in the slice's constraints, by
-the difference between the references, which re-synthesizes and
-re-routes the slice. The miss stays on the pending list.
+lost its margin.
+
+A third attempt, on a copy of the build and not taken either, gave the
+slice a 30 ps tighter east budget (``east_budget`` 397 ps in
+``constraints/ecmp_slice.sdc``), which re-synthesized and re-routed the
+slice: it routed with no marker at +26.0 ps, and the top on its views
+reached +13.2 ps after its ECO. Flat timing then read -13.8 ps (TNS
+-147.9 ps), hold +9.5 ps. The worst path, ``u_slice3`` to
+``east3_result[34]``, now carries four hold buffers of the top (about
+150 ps), which the top's hold repair adds because the east ports' minimum
+output delay is zero and the fast corner's launch is early against the
+reference. The east paths are squeezed between hold at the fast corner
+and setup at the slow one by the skew between the slices' registers and
+the reference, about 70 ps at the slow corner.
+
+Three attempts leave the miss standing; its best figure is -13.8 ps
+(third attempt, not taken, since both levels' whole runs would have to be
+repeated). The miss stays on the pending list with the figure of the
+committed layouts.
