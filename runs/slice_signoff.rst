@@ -163,3 +163,10 @@ The verdict is SIGNOFF PASS. The excerpt is in
 Cells grew from 44,839 synthesized to 53,292 placed (taps and fill
 excluded); the die is 231.12 x 80.19 um (18,534 um2 against the 18,600 um2
 goal) at 67.5% utilization.
+
+The same layout was then judged with ``signoff run
+signoff/ecmp_slice.toml --release -j 6``, which allows nothing open and
+compares the figures with ``runs/signoff.csv``. It said SIGNOFF PASS, 29
+checks passed, the record check among them, in 43 minutes
+(``runs/excerpts/slice_release.txt``). An earlier release run beside the
+top's whole run was ended by the machine running out of memory.
