@@ -70,23 +70,26 @@ open to signals.
      - MY, R0
      - channels 2 to 5
 
-Each pair of register files faces a channel of 18.36 um. A register file
-has 144 inputs, and each input needs room for its collar multiplexer and
-about five hold buffers, with the BIST comparator beside them. This is
-about 65 um2 a macro, and two macros at 62% over the 33.6 um edge need
-6.2 um of rows. The rest of the channel carries the wires of 424 pins
-down to the logic below the row, because M2 and M4 do not cross the
-macros and M5 over a macro cannot reach its pins.
+Each pair of register files faces a channel of 18.36 um, less the steps of
+its two macros towards it (18.11 to 18.33 um now). A register file has 144
+inputs, and each input needs room for its collar multiplexer and about five
+hold buffers, with the BIST comparator beside them. This is about 65 um2 a
+macro, and two macros at 62% over the 33.6 um edge need 6.2 um of rows. The
+rest of the channel carries the wires of 420 pins down to the logic below
+the row, because M2 and M4 do not cross the macros and M5 over a macro
+cannot reach its pins.
 
 No row lies within 3 um of a macro's west or east edge, which keeps its pin
 edge free for access, and none within 4.32 um below it, where the wires
 from the channels turn west and east. Backs of neighbouring macros abut
-exactly, because a sliver between two macros breaks the spacing of their
-obstructions. A macro whose pin ends lie within 12 nm of an M3 or M5
-track steps one site towards its channel, since the router would put its
-vias half outside the pins. The group table stands at least 14 um from
-the west edge, so that the rows in front of its pins are long enough to
-carry taps.
+before the steps. A macro whose pin ends lie within 12 nm of an M3 or M5
+track steps one site at a time towards its channel, up to four sites, since
+the router would put its vias half outside the pins. The backs now stand
+0.16 to 0.27 um apart. The position after the fourth step is not tested,
+and the pin ends of bin map 0 and bin counter 6 are still 3 nm from an M3
+track, although the route leaves no marker there. The group table stands at
+least 14 um from the west edge, so that the rows in front of its pins are
+long enough to carry taps.
 
 M2 to M4 are blocked over every macro up to the north edge of the die.
 The row between the macro tops and the die edge is otherwise free on
@@ -162,7 +165,8 @@ Pins
    * - ``tbl_*``
      - south
      - M5
-     - below the west region
+     - from the west end, centred below the west region as far as room
+       allows
    * - ``bist_*`` except ``bist_mode``
      - south
      - M5
@@ -182,30 +186,34 @@ Pins
    * - ``scan_in[i]``, ``scan_out[i]``
      - south
      - M5
-     - middle of chain i's stripe
+     - middle of the i-th eighth of the edge, inside chain i's stripe or
+       at its edge
 
-Pins on the south edge stand at least 0.192 um apart and at least
-0.192 um clear of the M5 strap pairs, because a pin under a strap has no
-way up on M5. The south edge faces the band at the top.
+Pins of a group stand at least 0.192 um apart. Scan pins and ``core_clk``
+are placed before the groups and may stand one or two M5 tracks (0.048 or
+0.096 um) from a group pin. Pins keep about 0.192 um clear of the M5 strap
+pairs (0.17 um at the least), because a pin under a strap has no way up on
+M5. The south edge faces the band at the top.
 
 Power grid
 ~~~~~~~~~~
 
 The rails are on M1 and M2. Pairs of M5 straps 0.12 um wide and 0.072 um
-apart repeat every 5.4 um over the whole block, and two more pairs in
-every 5.4 um run from 43.2 um up to the north edge, so that over the
-north half, with the macros, the channels and most clock buffers, a pair
-stands every 1.8 um. All of them are the block's supply pins, except 27
-inner pieces in the macros' halos that meet no via and are dropped. The
-south half keeps the wider pitch because the south pins and their wires
-need the room between the straps: with pairs every 2.16 um over the whole
-height, the router left 898 markers around the pins, and with the inner
-pairs from 21.6 um up to 799. Pairs every 5.4 um alone left the slice at
-1.10% of static drop against its share of 0.5%, since a rail then fed the
-clock buffers of the channels from a stack up to 3.4 um away, and each
-stack from M2 to M5 has one cut a level. The grid script cuts the inner
-pairs; the route stage clears their stacks below the cut once the routes
-are in. The grid and its figures are in runs/grid_ir.rst.
+apart repeat every 5.4 um over the whole block, and two more pairs in every
+5.4 um run from 43.2 um up to the north edge, so that over the north half,
+with the macros, the channels and most clock buffers, a pair stands every
+1.8 um. All of them are the block's supply pins, except 27 inner pieces in
+the macros' halos that meet no via and are dropped. The south half keeps
+the wider pitch because the south pins and their wires need the room
+between the straps: with pairs every 2.16 um over the whole height, the
+router left 898 markers around the pins, and with the inner pairs from 21.6
+um it left 799 once the macro input slew limit was added (none before it).
+Pairs every 5.4 um alone left the slice at 1.10% of static drop against its
+share of 0.5%, since a rail then fed the clock buffers of the channels from
+a stack up to 3.4 um away, and each stack from M2 to M5 has a single row of
+cuts (three on V2, two on V3 and V4). The grid script cuts the inner pairs;
+the route stage clears their stacks below the cut once the routes are in.
+The grid and its figures are in runs/grid_ir.rst.
 
 The macros' M4 supply stripes run west to east across their full width, so
 every M5 strap over a macro crosses all of them, and the macro grid only
@@ -297,24 +305,26 @@ Stack
 
 The band holds all synthesized top cells, which are kept in it by a
 placement region. Its height is the top's cell area with scan flops,
-divided by 60% and by the slice width, in whole rows (34.56 um now). The
-channels between slices are 11.88 um and those at the west and east edges
-11.66 um, both under the limit of 12 um. The edge channels are a multiple
-of 0.432 um, so that slice pins stay on the top's M5 and M7 tracks. At
-5.94 um the channels left too little room for the repeaters of the nets
-that cross the slices on M6 and M7, and a placement with them missed setup
-by 189 ps.
-The die is 254.4 x 563.2 um.
+divided by 60% and by the slice width, in whole rows (34.56 um now, which
+leaves a region of 33.75 um between the slices' halos). The channels
+between slices are 11.88 um, or 11.92 um once each slice is moved onto the
+top's M4 tracks, and those at the west and east edges 11.66 um, all under
+the limit of 12 um. The edge channels are a multiple of 0.432 um, so that
+slice pins stay on the top's M3 and M5 tracks. At 5.94 um the channels left
+too little room for the repeaters of the nets that cross the slices on M6
+and M7, and a placement with them missed setup by 189 ps. The die is
+254.4 x 563.5 um.
 
-Cells that the flow adds (port buffers, repeaters, clock and hold
-buffers) are placed only outside the region. The clock pins of
-``u_slice2`` and ``u_slice3`` lie on the band's top and bottom edges, and
-the buffers that delay those slices' clocks are inserted at the pins. A
-window of rows 21.6 um wide and 2.16 um high at each of these pins is
-therefore left out of the region, so that the buffers are legalized next
-to their pin. Without it one of them was moved 80 um into the next
-channel after its delay had been measured, and ``u_slice2`` was clocked
-66 ps late (``runs/top_south_pins.rst``).
+Cells that the flow adds on the band's own nets (clock, hold and repair
+buffers) join the region. Port buffers, buffers on the nets to the slices
+and the buffers that delay the slices' clocks are placed outside it. The
+clock pins of ``u_slice2`` and ``u_slice3`` lie on the band's top and
+bottom edges, and the buffers that delay those slices' clocks are inserted
+at the pins. A window of rows 21.6 um wide and 2.16 um high at each of
+these pins is therefore left out of the region, so that the buffers are
+legalized next to their pin. Without it one of them was moved 80 um into
+the next channel after its delay had been measured, and ``u_slice2`` was
+clocked 66 ps late (``runs/top_south_pins.rst``).
 
 Pins
 ~~~~
@@ -351,41 +361,51 @@ Pins
      - M7
      - under the middle of the chain's share of the band, and beside the
        AHB-Lite pins for 50 and 53, which aim at the middle of the edge
-   * - ``scan_en``, ``scan_mode``, ``mbist_*``
+   * - ``scan_en``, ``scan_mode``, ``mbist_done``, ``mbist_fail``
      - south
      - M7
      - east of the AHB-Lite pins
+   * - ``mbist_en``
+     - south
+     - M7
+     - west of the AHB-Lite pins, under the slices' ``bist_mode``
 
 Each south pin is aimed at an x: the AHB-Lite group at the middle of the
 edge, a pin that reaches slice pins at their mean x, and the others as the
 table gives. Pins are taken west to east by aim, 0.256 um apart, and a run
 of pins that would overlap is centred on the mean of its aims, each group
 counted by its number of pins. Chain k of every slice has its pins under
-stripe k, six inputs followed by six outputs, and the mode pins of the
-slices stand just east of the middle, so these nets run straight north
-on M7. The nets from the south edge cross up to five slices (about
-480 um to the pins of ``u_slice0``), and their repeaters stand in the
-channels.
+stripe k, six inputs followed by six outputs. The slices' ``scan_en`` and
+``scan_mode`` stand just east of the middle and ``bist_mode`` just west of
+it, so these nets run straight north on M7. The nets from the south edge
+cross up to five slices (about 480 um to the pins of ``u_slice0``), and
+their repeaters stand in the channels.
 
 Power grid
 ~~~~~~~~~~
 
-The band and the channels have M1 and M2 rails and M5 straps every
-10.8 um. The mesh is on M8 and M9, with straps 1.6 um wide and 1.0 um
-apart, M9 every 10 um and M8 every 5.4 um, and M9 is the top's supply
-pins. Via stacks join every M8 strap to the slice M5 straps that it
+The band and the channels have M1 and M2 rails and M5 straps every 10.8 um.
+The mesh is on M8 and M9, with straps 1.6 um wide and 1.0 um apart, M9
+every 10 um and M8 every 5.4 um. The top's supply pins are its M9 straps,
+and the grid also exports the M8 straps and the band's M1 and M2 rails as
+pin shapes. Via stacks join every M8 strap to the slice M5 straps that it
 crosses and to the top's M5 straps. Vias from M5 to M8 and from M8 to M9
 use a cut pitch of 0.114 um, which the kit's spacing rules need, and the
 stacks from M5 to M8 keep to five rows of cuts, since their M6 pads may be
-at most 0.64 um tall. A stack that an M8 strap only grazes at the end of
-an M5 strap would have fewer rows and break the V7 enclosure, so the grid
-script removes it.
+at most 0.64 um tall. A stack that an M8 strap only grazes at the end of an
+M5 strap would have fewer rows and break the V7 enclosure, so the grid
+script removes it when it has two or more rows. The 22 stacks of a single
+cut stay, with M6 and M7 fill around their pads. They stand where the VSS
+strap of M8 at 79.6 um overlaps the south ends of the top's M5 straps above
+``u_slice5`` by 72 nm. The top's whole sign-off run of commit ``1ce6234``
+checked DRC windows that hold at least 11 of these stacks and found no
+marker in them. The rest may lie outside the checked windows.
 
-M8 runs twice as often as M9 because each slice takes its current from its
-M5 pin shapes only through these stacks. With M8 every 10 um and slice
-pins every 5.4 um, the pin shape between two stacks held three quarters
-of the top's drop in sign-off, which reads a slice's current at the
-middle of every pin shape (runs/grid_ir.rst).
+M8 runs nearly twice as often as M9 because each slice takes its current
+from its M5 pin shapes only through these stacks. With M8 every 10 um and
+slice pins every 5.4 um, the pin shape between two stacks held three
+quarters of the top's drop in sign-off, which reads a slice's current at
+the middle of every pin shape (runs/grid_ir.rst).
 
 The mesh pitch of M9 was first chosen by a drop analysis of the grid
 alone (``make ir-top``), before placement, with each slice drawing

@@ -276,9 +276,13 @@ synchronous, because the ASAP7 scan flop has no asynchronous reset. The
 core reset is registered at the top and again at each slice, so the slices
 leave reset in the same cycle.
 
-The top's clock tree balances the arrival at the slices' registers,
-counting each slice's insertion delay from its timing view, with the top's
-registers on the same edge. Each slice's clock pin is at the middle of its
+The top's clock tree brings each slice's clock pin to the mean arrival
+at the top's registers, less the slice's insertion delay. That delay is
+the midpoint of the shortest and longest clock tree paths of the slice's
+slow view at a clock slew of 30 ps (267.2 ps in the closure build of
+commit ``1ce6234``). It includes the macros' later clock pins, so the
+slices' registers, whose mean is 254 ps after the pin, arrive about 13 ps
+ahead of the top's. Each slice's clock pin is at the middle of its
 band-facing edge.
 
 Modes
@@ -469,8 +473,10 @@ Power and intervals
 The IR-drop limit is shared between the levels because their drops add. The
 slice's M5 straps are short, so it gets 0.5%, which its grid meets with a
 strap pair every 1.8 um over its north half. The rest, 2.5%, is the
-top's, whose M8 and M9 mesh must carry about 5 W/mm2 from the bumps to
-the slices' M5 pins through a via stack at every crossing of M8.
+top's, whose M8 and M9 mesh must carry about 5.5 W/mm2 over the die,
+and 6.9 W/mm2 over each slice (whole sign-off runs of commit
+``1ce6234``), from the bumps to the slices' M5 pins through a via stack
+at every crossing of M8.
 
 The shortest interval, one tick of 256 cycles, is longer than the link dump
 and the load update together, so a new dump does not start before the over
