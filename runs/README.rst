@@ -84,7 +84,7 @@ the paths and the cause.
      - +25.9
      - not run
      -
-     - die 17,680, cells 8,644
+     -
    * - :doc:`trial_placement` top
      - top
      - placement
@@ -93,7 +93,7 @@ the paths and the cause.
      - +26.5
      - not run
      -
-     - die 137,651, band cells 5,457
+     -
    * - :doc:`slice_route` (before)
      - slice
      - detailed route
@@ -102,22 +102,22 @@ the paths and the cause.
      -
      - 0 edges, 16% of the die over 100%
      - 3,743
-     - die 17,680
+     -
    * - :doc:`slice_route` (after)
      - slice
      - detailed route
      - +4.7
      - 0
      - +12.7
-     - 0 edges
+     -
      - 0
-     - die 18,533, cells 8,957
+     - die 18,533
    * - :doc:`top_route` (exact slices)
      - top
      - clock tree
      - -94.2
      - -26,087
-     - +10.0
+     -
      -
      - pin access
      - die 143,309
@@ -154,7 +154,7 @@ the paths and the cause.
      - -8.7
      - -51.1
      - +10.5
-     - 0 edges
+     -
      - 0
      - die 143,379
    * - :doc:`top_route` (final)
@@ -163,7 +163,7 @@ the paths and the cause.
      - -1.4
      - -2.2
      - +10.0
-     - 0 edges
+     -
      - 0
      - die 143,379
    * - :doc:`slice_signoff`
@@ -183,7 +183,7 @@ the paths and the cause.
      - +12.4
      -
      - 0
-     - die 18,533, cells 9,274
+     - die 18,533
    * - :doc:`flat_timing`
      - both
      - flat timing
@@ -235,7 +235,7 @@ the paths and the cause.
      - -45.1
      - -599.3
      - +1.3
-     - 0 edges
+     -
      - 0
      - cells 38,113, 6,363
    * - :doc:`top_south_pins` (final)
@@ -244,7 +244,7 @@ the paths and the cause.
      - -0.6
      - -1.4
      - +10.0
-     - 0 edges
+     -
      - 0
      - cells 38,306, 6,342
    * - :doc:`top_south_pins` (final)
@@ -280,18 +280,18 @@ the paths and the cause.
      - +14.8
      - 0
      - +9.4
-     - 0 edges
+     -
      - 0
      - die 18,534
    * - :doc:`grid_ir` (top, M8 every 5.4 um)
      - top
-     - sign-off ir
+     - scratch ir
      -
      -
      -
      -
      -
-     - 0.97%
+     - 1.58% VDD, 1.45% VSS (sign-off 1.79%)
    * - :doc:`eco` (top)
      - top
      - ECO
