@@ -234,7 +234,7 @@ against the slice's own mean. No fix was found in this pass: the slice's
 east budget would have to be tightened by the difference between the
 references, which re-synthesizes the slice, or the top's tree would have
 to bring the references together. The top's tree aims each slice's
-clock pin with an insertion of 267.4 ps, the midpoint of the slice view's
+clock pin with an insertion of 267.2 ps, the midpoint of the slice view's
 shortest and longest clock tree paths, which the macros' late clock pins
 raise, while the slice's registers arrive 254 ps after its pin on average
 at the slow corner (its sign-off figure ``clock_arrival_core_clk``). That
@@ -254,7 +254,7 @@ taken.
      - Flat setup (ps)
      - Flat TNS (ps)
      - Reference, launch of ``east1_result[19]`` (ps)
-   * - 267.4 (closure layouts)
+   * - 267.2 (closure layouts)
      - +8.0
      - -18.2
      - -180.3

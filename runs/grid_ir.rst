@@ -50,8 +50,8 @@ Slice: where the drop was
 The worst cells were the clock buffers of the register files in the top
 rows of the channels between the macros, and two leaf clock buffers in the
 core rows. With strap pairs every 5.4 um, a rail fed these cells from a
-stack up to 3.4 um away, and each M2-to-M5 stack has one cut a level
-(46 ohm). A copy of the routed slice was given new grids, with the cells
+stack up to 3.4 um away, and each M2-to-M5 stack has a single row of
+cuts at each level (46 ohm). A copy of the routed slice was given new grids, with the cells
 and their powers from the sign-off run held, and the drop was read by the
 same solver:
 

@@ -7,7 +7,7 @@ repair. The failing paths were nets from the band to the far slices, whose
 repeaters can stand only in the channels, because the slices leave no
 room for cells over them. The channels were widened to the limit of 12 um:
 11.88 um between slices and 11.66 um at the edges, where the width is a
-multiple of 0.432 um so that the slice pins stay on the M5 and M7 tracks.
+multiple of 0.432 um so that the slice pins stay on the M3 and M5 tracks.
 
 The same run showed the slice outputs driven by weak inverters, which gave
 748 ps of clock-to-output on ``bist_fail`` at the top. Every slice port now
