@@ -33,8 +33,10 @@ east outputs are valid 400 ps after it (727 ps less the 327 ps that the
 traffic manager is given). AHB-Lite signals have 1.1 ns each way on the
 2.0 ns fabric clock. Every input is timed with a ``BUFx2`` driver and every
 output with a 4 fF load. Signals use M1 to M7 inside the block. M8 and M9
-carry the supply mesh, M9 every 10 um and M8 every 5.4 um, with M9 as the
-supply pins, which the chip's bumps must feed from above. Sign-off takes
+carry the supply mesh, M9 every 10 um and M8 every 5.4 um. The M9 straps
+are the supply pins, which the chip's bumps must feed from above. The LEF
+also gives the M8 straps and the band's M1 and M2 rails as pin shapes,
+which the chip need not reach. Sign-off takes
 every M9 strap as fed; the top's own share of the static drop is 2.5%.
 
 Clocks and resets

@@ -88,90 +88,6 @@ then, with the mended grid, -33.0 ps, on the east outputs through up to
 five hold buffers and on ``mbist_done``, and hold -1.6 ps on
 ``core_rst_n``.
 
-Paths at each level
--------------------
-
-``make level-paths`` takes the eight worst flat paths of each check and
-corner in func and shift, and the four worst that lie wholly inside a
-slice, and times each of them again in the top on the slices' views and
-in the slice alone, each corner in a session of its own. A path into a
-slice ends at the slice pin in the top and starts at the slice port in
-the slice, and a path out of it the other way round. The table gives the
-worst path of each kind in func (slack in ps; shift gives the same hold
-figures).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 12 12 12 12
-
-   * - Path
-     - Check
-     - Flat
-     - Top on views
-     - Slice alone
-   * - ``mbist_done`` register to its port
-     - setup, slow
-     - -6.2
-     - +22.5
-     -
-   * - ``west3_desc[133]`` to ``u_slice3/west_handle_q[7]``
-     - setup, slow
-     - -3.5
-     - -1.7
-     - +64.2
-   * - ``u_slice5/east_result[54]`` to ``east5_result[54]``
-     - setup, slow
-     - -2.2
-     - +4.7
-     - +145.6
-   * - ``u_slice3/move_arm_q`` to ``u_move_watch.commit_pending``
-     - setup, slow
-     - +4.7
-     -
-     - +4.7
-   * - ``u_move_engine.weight_sum[1]`` to ``projected[1292]`` (SI)
-     - hold, slow
-     - +19.8
-     - +19.8
-     -
-   * - ``west3_desc[127]`` to ``u_slice3/west_handle_q[1]``
-     - hold, fast
-     - +1.6
-     - +9.9
-     - +23.9
-   * - ``u_slice3/u_heavy_list.live[28][38]`` to ``live[28][36]`` (SI)
-     - hold, fast
-     - +12.7
-     -
-     - +12.7
-
-All three figures come from the layout tool's timer on the levels' own
-extraction (the slice alone reads +4.7 ps, as its route summary does,
-where its sign-off run reads +19.9 ps). Paths inside a slice have the same
-slack flat and alone, to 0.1 ps, at both corners and for setup and hold. The slice's tree is fed from one
-pin, so everything above that pin is common to both ends of such a path
-and is taken back as reconvergence pessimism. The 4 to 6 ps by which hold
-inside a block can read worse flat did not appear here.
-
-Paths across a slice edge differ by the point from which the port delays
-count. Flat, ``at_mean_arrival`` takes the mean over all registers, the
-slices' included, which is 340.4 ps at the fast corner. The top alone
-takes it over its own registers, 348.7 ps. Every west input of
-``u_slice3`` therefore reads 8.3 ps better in hold on the views than flat,
-and the path's other figures agree::
-
-   flat   west3_desc[127] in 341.5, rebuffer16635 358.3, required 424.5, slack 1.6
-   views  west3_desc[127] in 349.7, rebuffer16635 366.6, slice pin 366.8,
-          hold constraint 107.4 at a clock slew of 35.0, slack 9.9
-
-At the slow corner the same shift is 1.8 ps for the west inputs and 6.9 ps
-for the east outputs, in setup. The slice alone counts its ports from its
-own registers' mean with the budgets of the specification, so its figures
-only show how much of the budget the slice leaves.
-
-The report lines are in
-``runs/excerpts/flat_timing.txt``.
-
 Closure layouts
 ---------------
 
@@ -286,3 +202,93 @@ Three attempts leave the miss standing; its best figure is -13.8 ps
 (third attempt, not taken, since both levels' whole runs would have to be
 repeated). The miss stays on the pending list with the figure of the
 committed layouts.
+
+Paths at each level
+-------------------
+
+``make level-paths`` takes the eight worst flat paths of each check and
+corner in func and shift, and the four worst that lie wholly inside a
+slice, and times each of them again in the top on the slices' views and
+in the slice alone, each corner in a session of its own. A path into a
+slice ends at the slice pin in the top and starts at the slice port in
+the slice, and a path out of it the other way round. The table gives the
+worst path of each kind on the closure layouts in func (slack in ps).
+Shift gives the same hold figures, and its setup slack is over 4.9 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12
+
+   * - Path
+     - Check
+     - Flat
+     - Top on views
+     - Slice alone
+   * - ``u_slice1/east_result[19]`` to ``east1_result[19]``
+     - setup, slow
+     - -18.2
+     - +1.5
+     - +12.3
+   * - ``u_slice0/east_result[33]`` to ``east0_result[33]``
+     - setup, slow
+     - -14.2
+     - +5.9
+     - +166.0
+   * - ``u_slice3/hold_tag8[0]`` to a clock gate enable (inside)
+     - setup, slow
+     - +15.4
+     -
+     - +15.4
+   * - ``u_move_engine.best_load[13]`` to ``projected[291]`` (SI)
+     - hold, slow
+     - +17.5
+     - +17.5
+     -
+   * - ``u_slice1/east_result[3]`` to ``east1_result[3]``
+     - setup, fast
+     - +135.9
+     - +141.8
+     - +154.3
+   * - ``u_heavy_list.live[6][37]`` to ``live[11][40]`` (SI), each slice
+     - hold, fast
+     - +9.4
+     -
+     - +9.4
+   * - ``u_load_unit.step[8]`` to ``projected[1378]`` (SI)
+     - hold, fast
+     - +10.1
+     - +10.1
+     -
+   * - ``scan_in[5]`` to ``u_slice0/link_over_q[63]`` (shift)
+     - setup, slow
+     - +4,992.1
+     - +4,984.0
+     - +5,672.0
+
+All figures come from the layout tool's timer on the levels' own
+extraction, which reads the top's worst path on its views 7 ps lower than
+the top's sign-off run does (+1.5 ps against +8.6 ps). Paths that stay
+inside one level have the same slack flat and at that level, to 0.1 ps,
+at both corners and for setup and hold. The slice's tree is fed from one
+pin, so everything above that pin is common to both ends of such a path
+and is taken back as reconvergence pessimism. The 4 to 6 ps by which hold
+inside a block can read worse flat did not appear here.
+
+Paths across a slice edge differ by the point from which the port delays
+count. Flat, ``at_mean_arrival`` takes the mean over all registers, the
+slices' included, 440.3 ps at the slow corner. The top alone takes it
+over its own registers, 465.2 ps, 24.9 ps later. The eight worst east
+outputs read 19.4 to 20.1 ps worse flat than on the views, so the flat
+misses are the top's own margin on these pins less most of that shift. In the slice alone
+the same ports count from the slice's own registers with the budgets of
+the specification, so those figures only show how much of the budget the
+slice leaves. The scan inputs read about 8 ps better flat, because their
+input delays count from the same earlier reference.
+
+The table lines are in ``runs/excerpts/flat_timing.txt``.
+
+The first run's table, on the layouts of commit ``dfc4a2e``, had the same
+pattern: paths inside a level agreed to 0.1 ps, and the worst cross-edge
+paths were ``mbist_done`` (-6.2 ps flat, +22.5 ps on the views), the west
+inputs of ``u_slice3`` (-3.5 ps, -1.7 ps) and the east outputs of
+``u_slice5`` (-2.2 ps, +4.7 ps).
