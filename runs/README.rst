@@ -338,3 +338,32 @@ the paths and the cause.
      -
      - 0
      - IR 1.79%, SIGNOFF PASS
+   * - :doc:`release` (slice)
+     - slice
+     - release
+     - +30.0
+     - 0
+     - +9.1
+     -
+     - 0
+     - clean checkout of ``7c77ee6``, ``make signoff`` and ``--release``
+       both SIGNOFF PASS
+   * - :doc:`release` (top)
+     - top
+     - release
+     - +8.6
+     - 0
+     - +10.0
+     -
+     - 0
+     - clean checkout of ``7c77ee6``, ``make signoff`` and ``--release``
+       both SIGNOFF PASS, ``levels`` on the slice's release run
+   * - :doc:`release` (flat)
+     - both
+     - flat timing
+     - -18.2
+     - -180.3
+     - +9.4
+     -
+     -
+     - ``make signoff``: flat timing OPEN

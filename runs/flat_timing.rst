@@ -93,7 +93,10 @@ Closure layouts
 
 The run was repeated on the layouts with the new grids, the south test
 pins and the ECO stage at both levels (slice WNS +14.9 ps, top +8.0 ps
-after its ECO, both by their own views):
+after its ECO, both by their own views). The table is the summary of
+``make signoff`` on a clean checkout of commit ``7c77ee6``, whose final
+DEF files equal those of commit ``1ce6234`` byte for byte (the GDS files
+differ only in their dates):
 
 .. list-table::
    :header-rows: 1
@@ -117,10 +120,10 @@ after its ECO, both by their own views):
      - +135.9
      - +9.4
    * - shift
-     - +4,866.7
+     - +4,992.1
      - 0
      - +17.5
-     - +5,422.4
+     - +5,483.6
      - +9.4
 
 No slew, load or macro input limit is broken in any mode. ``mbist_done``
@@ -212,7 +215,8 @@ slice, and times each of them again in the top on the slices' views and
 in the slice alone, each corner in a session of its own. A path into a
 slice ends at the slice pin in the top and starts at the slice port in
 the slice, and a path out of it the other way round. The table gives the
-worst path of each kind on the closure layouts in func (slack in ps).
+worst path of each kind in func (slack in ps), from the same clean
+checkout of commit ``7c77ee6`` after ``make signoff``.
 Shift gives the same hold figures, and its setup slack is over 4.9 ns.
 
 .. list-table::

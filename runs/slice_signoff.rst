@@ -167,6 +167,8 @@ goal) at 67.5% utilization.
 The same layout was then judged with ``signoff run
 signoff/ecmp_slice.toml --release -j 6``, which allows nothing open and
 compares the figures with ``runs/signoff.csv``. It said SIGNOFF PASS, 29
-checks passed, the record check among them, in 43 minutes
+checks passed, the record check among them, in 43 minutes. The release
+run on a clean checkout of commit ``7c77ee6`` (:doc:`release`) gave the
+same verdict and figures in 22 minutes at ``-j 8``
 (``runs/excerpts/slice_release.txt``). An earlier release run beside the
 top's whole run was ended by the machine running out of memory.

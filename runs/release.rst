@@ -1,0 +1,169 @@
+Release 1.0
+===========
+
+Release 1.0 is commit ``7c77ee6``. Its runs were made on a clean clone of
+that commit with an empty ``build/``, on the 15-core machine, in a folder
+from which the sign-off command finds the specification's locked limits,
+so that its ``lock`` check ran. The flow rebuilt both levels from the RTL.
+The final DEF files equal those of commit ``1ce6234``, on which the
+closure runs were made, byte for byte, and the GDS files differ from them
+only in their dates.
+
+``make signoff``
+----------------
+
+``make signoff`` ran from 23:53:32 to 00:54:46 UTC (61 minutes). The
+largest process took 15.8 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (min)
+     - Result
+   * - Both levels to GDS, timing views and the hand-off
+     - 7.4
+     - 15 files in ``build/handoff`` and their MANIFEST
+   * - ``signoff run signoff/ecmp_slice.toml``
+     - 17.9
+     - SIGNOFF PASS, 29 passed
+   * - ``signoff run signoff/ecmp_top.toml``
+     - 34.5
+     - SIGNOFF PASS, 30 passed, ``levels`` on the slice's verdict
+   * - ``make scan-sim-slice``, ``make scan-sim-top``
+     - 0.1
+     - 8 and 54 chains shifted, PASS
+   * - ``make reset-check-slice``, ``make reset-check-top``
+     - 0.1
+     - no unknown after reset, PASS
+   * - ``make flat-timing``
+     - 1.1
+     - OPEN, 2 of 27 figures missed (func and mbist setup at SS)
+   * - ``make check-floorplan``
+     - 0.1
+     - 88 items, 0 failed, PASS
+
+The command ends with these verdict lines and exits with an error,
+because flat timing is not a pass::
+
+   ecmp_slice: SIGNOFF PASS
+   ecmp_top: SIGNOFF PASS
+   scan-sim-slice: PASS
+   scan-sim-top: PASS
+   reset-check-slice: PASS
+   reset-check-top: PASS
+   flat-timing: OPEN
+   check-floorplan: PASS
+
+Release runs
+------------
+
+Once the top's run of ``make signoff`` had ended, each level was judged
+with ``signoff run
+signoff/<level>.toml --release -j 8``, which allows nothing open and holds
+the main figures to within 2% of ``runs/signoff.csv``. The top's
+``levels`` check read the slice's release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From, to (UTC)
+     - Verdict
+   * - ``ecmp_slice``
+     - 00:53:50, 01:15:58
+     - SIGNOFF PASS, 29 passed, ``record`` among them
+   * - ``ecmp_top``
+     - 01:16:31, 02:09:13
+     - SIGNOFF PASS, 30 passed, ``record`` and ``levels`` among them
+
+Figures
+-------
+
+Both runs of each level gave the same figures, except the top's mutant
+count (below). Timing is at the slow corner with 5% on-chip variation,
+hold the worst of all corners, and power at the typical corner on the
+testbench's workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ecmp_slice``
+     - ``ecmp_top``
+     - Flat
+   * - Setup, all modes (ps)
+     - +30.0
+     - +8.6
+     - -18.2 in func and mbist (TNS -180.3)
+   * - Hold (ps)
+     - +9.1
+     - +10.0
+     - +9.4
+   * - Static IR drop, VDD and VSS (limit 0.5% and 2.5%)
+     - 0.42%, 0.29%
+     - 1.79%, 1.61%
+     -
+   * - Power (mW)
+     - 128.4
+     - 789.2
+     -
+   * - Die (um2)
+     - 18,534
+     - 143,379
+     -
+   * - Lines and branches covered
+     - 99.6%, 97.9%
+     - 99.1%, 96.3%
+     -
+   * - Mutants caught, all (control)
+     - 90% (100%)
+     - 93.3% (75%); 86.7% in ``make signoff``
+     -
+   * - DRC windows checked
+     - 44 of 216
+     - 297 of 1,482
+     -
+
+In the top's run of ``make signoff`` the command's step that sets aside
+survivors that no output can show was stopped (the synthesis it calls was
+killed), so every survivor counted: 26 of 30 caught (86.7%). In the release
+run the step completed, two survivors proved equivalent, and 28 of 30 were
+caught (93.3%), as in :doc:`mutants`. The bar of 85% is met either way.
+The release run took 53 minutes at ``-j 8``. The design rule
+deck runs on a draw of 10 um windows at the top, as it does for every
+block of this size; the rest of the die is unchecked by it.
+
+Flat timing is not closed (:doc:`flat_timing`): the east outputs of the
+slices miss setup by up to 18.2 ps flat, while the same pins meet their
+budgets at each level. The miss stands on ``signoff/pending`` after three
+attempts, and the design as a whole is therefore not signed off.
+
+Hand-over items
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Made by
+     - Record
+   * - Slice abstracts with budgets: LEF, Liberty at SS, TT and FF (one
+       corner a session, without the port driver), SDC by mode
+     - ``make handoff``, ``make pin-budgets``
+     - :doc:`timing_views`, the budgets in ``doc/integration.rst``
+   * - Top GDS with the six slices merged, the top's LEF, Liberty,
+       netlist, SPEF and SDC
+     - ``make handoff``
+     - :doc:`top_signoff`, this record
+   * - Flat timing of both levels on their extraction, all modes, SS and
+       FF
+     - ``make flat-timing``, ``make level-paths``
+     - :doc:`flat_timing`
+   * - BIST: March C- on all 66 macros, per-macro flags over AHB-Lite,
+       planted faults, the same on the final netlists
+     - ``make bist-runs``
+     - :doc:`bist`
+
+The excerpts are ``runs/excerpts/make_signoff.txt``,
+``runs/excerpts/slice_release.txt`` and ``runs/excerpts/top_release.txt``.
