@@ -131,8 +131,13 @@ killed), so every survivor counted: 26 of 30 caught (86.7%). In the release
 run the step completed, two survivors proved equivalent, and 28 of 30 were
 caught (93.3%), as in :doc:`mutants`. The bar of 85% is met either way.
 The release run took 53 minutes at ``-j 8``. The design rule
-deck runs on a draw of 10 um windows at the top, as it does for every
-block of this size; the rest of the die is unchecked by it.
+deck runs on a draw of 10 um windows, as it does for every block of this
+size. Two more draws of each level (``--only drc --seed 11`` and
+``--seed 12`` on the same clone, ``runs/excerpts/drc_draws.txt``) found
+no marker either. Together the three draws held about 560 of the top's
+1,482 windows and about 80 of the slice's 216, counted from where the
+shapes of each window's clip lie; the rest of each die was not checked by
+the deck.
 
 Flat timing is not closed (:doc:`flat_timing`): the east outputs of the
 slices miss setup by up to 18.2 ps flat, while the same pins meet their
