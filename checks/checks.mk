@@ -257,9 +257,10 @@ route-gate-bad:
 	@echo "route-gate-bad: the negative slack and the markers were caught"
 
 # worst flat paths at each level
-# The flat run picks the worst paths of func and shift, and each path is
-# timed again in the top on the slices' views and in the slice alone, one
-# corner a session. Figures only, no verdict.
+# The flat run picks the worst paths of func and shift, and in func also
+# the worst hold paths of the fast corner across the slices' west and east
+# edges. Each path is timed again in the top on the slices' views and in
+# the slice alone, one corner a session. Figures only, no verdict.
 LEVEL_PATHS = build/level_paths
 LEVEL_PATH_MODES = func shift
 

@@ -97,6 +97,27 @@ proc slack {options side corner} {
     return [format %.1f [get_property [lindex $found 0] slack]]
 }
 
+# a row of the list: check, corner, flat slack, start, end and the slice
+# pin that the path crosses
+proc path_row {path check corner} {
+    set pins {}
+    foreach point [get_property $path points] {
+        if {[catch {get_property $point pin} pin]} {
+            puts "no pins of the path to [get_full_name [get_property $path endpoint]]: $pin"
+            set pins {}
+            break
+        }
+        lappend pins [get_full_name $pin]
+    }
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set port [crossing $pins]
+    if {![llength $pins] && [lindex [slice_of $start] 0] ne [lindex [slice_of $end] 0]} {
+        set port ?
+    }
+    return [list $check $corner [format %.1f [get_property $path slack]] $start $end $port]
+}
+
 # worst flat paths
 # Each corner's worst setup and hold paths, one to an endpoint, go to the
 # list with the slice pin that they cross, and so do the worst of those
@@ -123,22 +144,31 @@ if {$view eq "flat"} {
                 }
             }
             foreach path [concat [lrange $found 0 [expr {$path_count - 1}]] $inside] {
-                set pins {}
-                foreach point [get_property $path points] {
-                    if {[catch {get_property $point pin} pin]} {
-                        puts "no pins of the path to [get_full_name [get_property $path endpoint]]: $pin"
-                        set pins {}
-                        break
-                    }
-                    lappend pins [get_full_name $pin]
+                puts $out [path_row $path $check $corner]
+            }
+        }
+    }
+
+    # hold across the slice edges
+    # In func the worst hold paths of the fast corner from the top's west
+    # pins into the slices, and from the slices to its east pins, go to the
+    # list as well, one to an endpoint, marked with their edge.
+    if {$mode eq "func"} {
+        set edges [list \
+            west [list -from [get_ports {west*_desc* west*_valid}] -through [get_pins {u_slice*/west_desc* u_slice*/west_valid}]] \
+            east [list -through [get_pins {u_slice*/east_result* u_slice*/east_valid}] -to [get_ports {east*_result* east*_valid}]]]
+        dict for {edge options} $edges {
+            set found [find_timing_paths {*}$options -path_delay min -corner fast -group_path_count $path_count \
+                -endpoint_path_count 1 -sort_by_slack]
+            if {[llength $found] < $path_count} {
+                error "[llength $found] hold paths across the slices' $edge edge"
+            }
+            foreach path [lrange $found 0 [expr {$path_count - 1}]] {
+                set row [path_row $path hold fast]
+                if {![string match u_slice*/${edge}_* [lindex $row 5]]} {
+                    error "the hold path [lindex $row 3] -> [lindex $row 4] crosses no $edge slice pin"
                 }
-                set start [get_full_name [get_property $path startpoint]]
-                set end [get_full_name [get_property $path endpoint]]
-                set port [crossing $pins]
-                if {![llength $pins] && [lindex [slice_of $start] 0] ne [lindex [slice_of $end] 0]} {
-                    set port ?
-                }
-                puts $out [list $check $corner [format %.1f [get_property $path slack]] $start $end $port]
+                puts $out [list {*}$row $edge]
             }
         }
     }
@@ -153,12 +183,12 @@ set rows [split [string trim [read $file]] \n]
 close $file
 set out [open $::env(OUT) w]
 foreach row $rows {
-    lassign $row check path_corner flat_slack start end port
+    lassign $row check path_corner flat_slack start end port edge
     if {$path_corner ne $corner} {
         continue
     }
     if {$port eq "?"} {
-        puts $out [list $check $corner $flat_slack - $start $end $port]
+        puts $out [list $check $corner $flat_slack - $start $end $port {*}$edge]
         continue
     }
     set side [expr {$check eq "setup" ? "max" : "min"}]
@@ -188,7 +218,7 @@ foreach row $rows {
         }
     }
     set level_slack [expr {[llength $options] ? [slack $options $side {}] : "-"}]
-    puts $out [list $check $corner $flat_slack $level_slack $start $end $port]
+    puts $out [list $check $corner $flat_slack $level_slack $start $end $port {*}$edge]
 }
 close $out
 puts "slack of the flat paths in the $view view written to $::env(OUT)"
