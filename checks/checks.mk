@@ -6,10 +6,10 @@ longest_chain = $$(awk '{ if ($$6 > n) n = $$6 } END { print n + 0 }' $(1))
 .PHONY: checks checks-bad scan-sim-slice scan-sim-top reset-check-slice reset-check-top \
     flat-timing flat-timing-estimate scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad \
     route-gate-slice route-gate-top route-gate-bad level-paths added-cells views-driver-bad mbist-status-bad \
-    bist-runs bist-runs-bad pin-budgets pin-budgets-bad
+    bist-runs bist-runs-bad pin-budgets pin-budgets-bad clock-table clock-table-bad
 checks: scan-sim-slice scan-sim-top reset-check-slice reset-check-top flat-timing
 checks-bad: scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad route-gate-bad views-driver-bad mbist-status-bad \
-    bist-runs-bad pin-budgets-bad
+    bist-runs-bad pin-budgets-bad clock-table-bad
 
 # cell models
 $(CELL_MODELS)/models.f: checks/cell_models.sh
@@ -344,3 +344,57 @@ pin-budgets-bad:
 	! checks/budget_table.py $(PIN_BUDGETS_BAD) >$(PIN_BUDGETS_BAD)/table.txt
 	@cat $(PIN_BUDGETS_BAD)/table.txt
 	@echo "pin-budgets-bad: the group that matches no pin stopped the run"
+
+# clock arrivals at the slice edges in func mode, one corner a session on
+# the flat design, and the distance of each port register from its pin in
+# the slice layout. Figures only, no verdict.
+CLOCK_TABLE = build/clock_table
+clock_table_flat = SIGNOFF_MODE=func CLOCK_VIEW=flat CORNER=$(2) IN_DIR=$(1) OUT=$(3)/flat_$(2).txt \
+    $(CHECK_TIMEOUT) $(PNR) checks/clock_table.tcl >$(3)/flat_$(2).log 2>&1
+
+clock-table:
+	@for file in ecmp_slice.v ecmp_slice.spef ecmp_top.v ecmp_top.spef; do \
+	    test -f build/flat/inputs/$$file || { echo "missing build/flat/inputs/$$file, run make flat-timing first"; exit 1; }; \
+	done
+	@test -f build/ecmp_slice/final/ecmp_slice.odb || { echo "missing build/ecmp_slice/final/ecmp_slice.odb"; exit 1; }
+	rm -rf $(CLOCK_TABLE) && mkdir -p $(CLOCK_TABLE)
+	for corner in slow fast; do \
+	    $(call clock_table_flat,build/flat/inputs,$$corner,$(CLOCK_TABLE)) || { tail -n 20 $(CLOCK_TABLE)/flat_$$corner.log; exit 1; }; \
+	done
+	CLOCK_VIEW=layout DATABASE=build/ecmp_slice/final/ecmp_slice.odb REGISTERS=$(CLOCK_TABLE)/flat_slow.txt \
+	    OUT=$(CLOCK_TABLE)/distances.txt $(CHECK_TIMEOUT) $(PNR) checks/clock_table.tcl >$(CLOCK_TABLE)/layout.log 2>&1 \
+	    || { tail -n 20 $(CLOCK_TABLE)/layout.log; exit 1; }
+	checks/clock_table.py $(CLOCK_TABLE) >$(CLOCK_TABLE)/table.txt || { cat $(CLOCK_TABLE)/table.txt; exit 1; }
+	@cat $(CLOCK_TABLE)/table.txt
+
+# The slice netlist loses the outputs of the registers named after the east
+# ports, so the trace back from those ports finds no register. The table
+# script then gets the good figures with one slice's east registers taken
+# out, with an arrival that cannot be read, and without the fast corner.
+CLOCK_TABLE_BAD = build/checks/clock_table_bad
+
+clock-table-bad:
+	@for file in flat_slow.txt flat_fast.txt distances.txt; do \
+	    test -f $(CLOCK_TABLE)/$$file || { echo "missing $(CLOCK_TABLE)/$$file, run make clock-table first"; exit 1; }; \
+	done
+	rm -rf $(CLOCK_TABLE_BAD) && mkdir -p $(CLOCK_TABLE_BAD)/inputs
+	sed -f tests/cases/slice_east_registers_cut.sed build/flat/inputs/ecmp_slice.v >$(CLOCK_TABLE_BAD)/inputs/ecmp_slice.v
+	! cmp -s build/flat/inputs/ecmp_slice.v $(CLOCK_TABLE_BAD)/inputs/ecmp_slice.v
+	for file in ecmp_slice.spef ecmp_top.v ecmp_top.spef; do ln -s $(abspath build/flat/inputs)/$$file $(CLOCK_TABLE_BAD)/inputs/; done
+	! $(call clock_table_flat,$(CLOCK_TABLE_BAD)/inputs,slow,$(CLOCK_TABLE_BAD))
+	@grep -h 'no east port register' $(CLOCK_TABLE_BAD)/flat_slow.log
+	@grep -q 'u_slice0: no east port register found' $(CLOCK_TABLE_BAD)/flat_slow.log
+	for case in no_east unread no_fast; do \
+	    mkdir -p $(CLOCK_TABLE_BAD)/$$case && cp $(CLOCK_TABLE)/flat_slow.txt $(CLOCK_TABLE)/flat_fast.txt $(CLOCK_TABLE)/distances.txt $(CLOCK_TABLE_BAD)/$$case/; \
+	done
+	sed -i '/^register u_slice3 east /d' $(CLOCK_TABLE_BAD)/no_east/flat_fast.txt
+	sed -i '0,/^register u_slice2 west /s/^\(register u_slice2 west .*\) [0-9.]* \([0-9]*\)$$/\1 -:- \2/' $(CLOCK_TABLE_BAD)/unread/flat_slow.txt
+	rm $(CLOCK_TABLE_BAD)/no_fast/flat_fast.txt
+	for case in no_east unread no_fast; do \
+	    ! checks/clock_table.py $(CLOCK_TABLE_BAD)/$$case >$(CLOCK_TABLE_BAD)/$$case/table.txt || exit 1; \
+	    cat $(CLOCK_TABLE_BAD)/$$case/table.txt; \
+	done
+	@grep -q '^FAIL .*/no_east/flat_fast.txt: u_slice3 has no east port register$$' $(CLOCK_TABLE_BAD)/no_east/table.txt
+	@grep -q "^FAIL .*/unread/flat_slow.txt: cannot read 'register u_slice2 west .* -:- [0-9]*'$$" $(CLOCK_TABLE_BAD)/unread/table.txt
+	@grep -q '^FAIL .*/no_fast/flat_fast.txt: missing$$' $(CLOCK_TABLE_BAD)/no_fast/table.txt
+	@echo "clock-table-bad: the cut east registers stopped the run, and the table refused the broken figures"
