@@ -212,12 +212,17 @@ Paths at each level
 ``make level-paths`` takes the eight worst flat paths of each check and
 corner in func and shift, and the four worst that lie wholly inside a
 slice, and times each of them again in the top on the slices' views and
-in the slice alone, each corner in a session of its own. A path into a
-slice ends at the slice pin in the top and starts at the slice port in
-the slice, and a path out of it the other way round. The table gives the
-worst path of each kind in func (slack in ps), from the same clean
-checkout of commit ``7c77ee6`` after ``make signoff``.
-Shift gives the same hold figures, and its setup slack is over 4.9 ns.
+in the slice alone, each corner in a session of its own. In func it also
+takes the eight worst hold paths of the fast corner from the top's west
+pins into the slices, and the eight worst from the slices to its east
+pins. A path into a slice ends at the slice pin in the top and starts at
+the slice port in the slice, and a path out of it the other way round.
+The table gives the worst path of each kind in func (slack in ps), from
+the same clean checkout of commit ``7c77ee6`` after ``make signoff``. The
+two rows into and out of a slice come from a later run of the target on
+the build of release 1.0 (the same layouts), which gave every other row
+unchanged. Shift gives the same hold figures, and its setup slack is over
+4.9 ns.
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +268,17 @@ Shift gives the same hold figures, and its setup slack is over 4.9 ns.
      - +10.1
      - +10.1
      -
+   * - ``west1_desc[100]`` to ``u_slice1/west_key_q[100]`` (into a slice)
+     - hold, fast
+     - +15.3
+     - +17.5
+     - +18.2
+   * - ``u_slice1/east_result[34]`` to ``east1_result[34]`` (out of a
+       slice)
+     - hold, fast
+     - +50.1
+     - +55.9
+     - +34.8
    * - ``scan_in[5]`` to ``u_slice0/link_over_q[63]`` (shift)
      - setup, slow
      - +4,992.1
@@ -289,6 +305,23 @@ the specification, so those figures only show how much of the budget the
 slice leaves. The scan inputs read about 8 ps better flat, because their
 input delays count from the same earlier reference.
 
+Hold across the slice edges is met flat at the fast corner by 15.3 ps or
+more on the west inputs (all eight worst in ``u_slice1``) and by 50.1 ps
+or more on the east outputs. The top on the slices' views follows flat
+there with a fixed offset at each edge and ranks the paths alike: every
+west path reads 2.1 to 2.2 ps and every east path 5.7 to 5.9 ps better on
+the views, so the views are slightly optimistic for hold at this corner.
+The data arrivals agree to 0.1 ps, and the offset lies in the reference.
+``report_checks`` of the worst path of each edge, on the same inputs,
+shows that flat it is a slice register behind a clock gate
+(``u_slice3/u_interval_flags.g_bank[17].bits_q[26]``, clock at 277.7 ps
+early and 321.2 ps late), while the top on the views counts from one of
+its own (280.0 ps and 319.2 ps), whose clock path has more in common with
+the slices' and takes back 12.3 ps of reconvergence pessimism on the east
+path against 8.4 ps flat. The slice alone does not follow flat for hold
+(west +2.9 to +8.8 ps, east -18.1 to +0.7 ps against flat), since its
+ports count from its own registers with the budgets of the specification.
+
 The table lines are in ``runs/excerpts/flat_timing.txt``.
 
 The first run's table, on the layouts of commit ``dfc4a2e``, had the same
@@ -296,3 +329,201 @@ pattern: paths inside a level agreed to 0.1 ps, and the worst cross-edge
 paths were ``mbist_done`` (-6.2 ps flat, +22.5 ps on the views), the west
 inputs of ``u_slice3`` (-3.5 ps, -1.7 ps) and the east outputs of
 ``u_slice5`` (-2.2 ps, +4.7 ps).
+
+Clock arrivals at the slice edges
+---------------------------------
+
+``make clock-table`` gives the arrival of ``core_clk`` at each slice's
+clock pin, at its registers and at its port registers, flat in func mode
+with each corner in a session of its own. The run is on the layouts of
+commit ``7c77ee6`` (the build of release 1.0). Each figure is the rising
+edge midway between early and late, in ps. The mean is over the slice's
+rising-edge registers without macros and clock gates, as the port budgets'
+reference takes them, and the west and east columns span the port
+registers that the trace from the slice pins reaches through buffers and
+inverters alone.
+
+.. list-table:: Slow corner
+   :header-rows: 1
+
+   * - Slice
+     - Clock pin
+     - Mean
+     - West min
+     - West max
+     - East min
+     - East max
+   * - ``u_slice0``
+     - 229.7
+     - 471.7
+     - 468.8
+     - 471.9
+     - 465.6
+     - 479.9
+   * - ``u_slice1``
+     - 236.1
+     - 478.6
+     - 475.7
+     - 478.8
+     - 472.5
+     - 486.8
+   * - ``u_slice2``
+     - 222.8
+     - 465.3
+     - 462.4
+     - 465.5
+     - 459.2
+     - 473.5
+   * - ``u_slice3``
+     - 238.3
+     - 480.4
+     - 477.5
+     - 480.6
+     - 474.4
+     - 488.6
+   * - ``u_slice4``
+     - 239.0
+     - 481.5
+     - 478.6
+     - 481.7
+     - 475.5
+     - 489.7
+   * - ``u_slice5``
+     - 230.6
+     - 473.0
+     - 470.0
+     - 473.2
+     - 466.9
+     - 481.2
+   * - All 83,828 registers
+     -
+     - 477.3
+     -
+     -
+     -
+     -
+   * - The top's own 7,430
+     -
+     - 499.6
+     -
+     -
+     -
+     -
+
+.. list-table:: Fast corner
+   :header-rows: 1
+
+   * - Slice
+     - Clock pin
+     - Mean
+     - West min
+     - West max
+     - East min
+     - East max
+   * - ``u_slice0``
+     - 152.2
+     - 300.1
+     - 300.2
+     - 303.1
+     - 296.7
+     - 306.8
+   * - ``u_slice1``
+     - 158.2
+     - 306.4
+     - 306.5
+     - 309.4
+     - 303.0
+     - 313.0
+   * - ``u_slice2``
+     - 142.9
+     - 291.1
+     - 291.1
+     - 294.0
+     - 287.7
+     - 297.7
+   * - ``u_slice3``
+     - 150.9
+     - 298.9
+     - 298.9
+     - 301.9
+     - 295.5
+     - 305.5
+   * - ``u_slice4``
+     - 155.2
+     - 303.4
+     - 303.5
+     - 306.4
+     - 300.0
+     - 310.1
+   * - ``u_slice5``
+     - 147.3
+     - 295.4
+     - 295.5
+     - 298.4
+     - 292.0
+     - 302.0
+   * - All 83,828 registers
+     -
+     - 299.4
+     -
+     -
+     -
+     -
+   * - The top's own 7,430
+     -
+     - 300.8
+     -
+     -
+     -
+     -
+
+Inside every slice the registers arrive 242.0 to 242.5 ps after the clock
+pin at the slow corner and 147.9 to 148.2 ps after it at the fast one, so
+the differences between the slices come from the top's tree, which
+spreads their pins over 16.2 ps at the slow corner. The slices hold 76,398 of the 83,828
+registers, and the flat mean lies within the band of their means. The
+top's own registers arrive 22.3 ps after the flat mean at the slow corner
+and 1.4 ps after it at the fast one. That is the shift between the
+reference of the flat run and that of the top alone. The east outputs lose
+it at the slow corner, and at the fast one it is small. The port registers stay close to their slice's mean: the west ones
+within -2.9 to +0.2 ps of it and the east ones within -6.1 to +8.2 ps at
+the slow corner.
+
+The distances come from the slice's final database, which serves all six
+instances, from the centre of each port register to the centre of its pin
+shape (Manhattan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Ports
+     - Port registers
+     - Buffers and inverters on the way
+     - Min (um)
+     - Median (um)
+     - Max (um)
+   * - West
+     - 161
+     - 158
+     - 3 to 5
+     - 1.0
+     - 2.5
+     - 26.3
+   * - East
+     - 57
+     - 57
+     - 2 to 4
+     - 1.5
+     - 152.3
+     - 198.4
+
+The west registers stand next to their pins. The east registers are
+placed in the body of the slice, half of them more than 150 um from the
+east edge of the 231 um wide slice, so most east outputs carry that wire
+and its repeaters inside the slice's budget. Three west
+ports have no port register: ``west_valid`` reaches ``west_valid_q``
+through the AND gate of its synchronous reset, and ``west_desc[158]`` and
+``west_desc[159]`` drive nothing in the slice. The trace found the same
+registers in all six slices at both corners. Only the func mode was
+measured. The table is in ``runs/excerpts/flat_timing.txt``.
