@@ -67,17 +67,18 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# ports that pass straight to the top's pins get the top's budget and 40 ps
-# of port buffers in the top's channels. the other ports are registered on
-# both sides of the boundary, with 60% of the cycle outside the slice.
+# the west and east port registers stand at their pins, so those ports keep
+# only what the register, its pin buffer and the west hold delay need inside
+# the slice, and leave the rest to the top. the other ports are registered
+# on both sides of the boundary, with 60% of the cycle outside the slice.
 if {$mode eq "shift"} {
     set west_budget 4040
     set east_budget 4040
     set test_budget 4040
     set boundary_budget 6000
 } else {
-    set west_budget 404
-    set east_budget 367
+    set west_budget 465
+    set east_budget 545
     set test_budget 476
     set boundary_budget 436
 }

@@ -138,7 +138,50 @@ height and under the east end of the macro row.
      - 75.4 to 231.1 um
 
 A further 936 um2 of cells that feed only ports or shared logic is shared
-out between the regions in proportion.
+out between the regions in proportion. These regions set the floorplan's
+proportions and the south pins' places. They are not fences, and the
+placer is free to move logic across their borders.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The registers behind ``west_valid`` and ``west_desc`` and those that drive
+``east_valid`` and ``east_result`` are fenced into strips along their own
+edge. A path to the other level is then only the register's
+clock-to-output or setup and its pin buffer, and the wire across the slice
+falls on a register-to-register path with a whole cycle. The flow finds
+each register by tracing its pin through buffers and inverters, and
+through one gate where a synchronous reset stands in the way
+(``west_valid``). ``west_desc[158]`` and ``west_desc[159]`` drive nothing.
+
+Each strip is cut into bands of 20 rows (5.4 um), with a placement region
+and group for each band, and a register is fenced into the band beside its
+pin. The port buffer, and any hold buffer between the pin and the
+register, joins the register's band at each stage, so the port's whole
+path stands in the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registers
+     - Pin pitch
+     - Strip
+   * - west
+     - 159 for 161 pins
+     - 0.49 um
+     - 0 to 3.02 um
+   * - east
+     - 57
+     - 1.37 um
+     - 228.6 to 231.4 um
+
+A strip is 2.808 um of rows wide, which is two ``SDFHx1`` widths
+(1.35 um) and a tap cell. The west edge needs a register for about every
+second row, so a band holds 11 or 12 registers with their buffers, a
+third of its area, and two registers can share a row where pins crowd.
+The strips take 450 um2, 3.4% of the rows. Other cells are kept out of a
+fence, so the strip is no wider than that.
 
 Pins
 ~~~~

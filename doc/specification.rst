@@ -277,13 +277,20 @@ core reset is registered at the top and again at each slice, so the slices
 leave reset in the same cycle.
 
 The top's clock tree brings each slice's clock pin to the mean arrival
-at the top's registers, less the slice's insertion delay. That delay is
-the midpoint of the shortest and longest clock tree paths of the slice's
-slow view at a clock slew of 30 ps (267.2 ps in the closure build of
-commit ``1ce6234``). It includes the macros' later clock pins, so the
-slices' registers, whose mean is 254 ps after the pin, arrive about 13 ps
-ahead of the top's. Each slice's clock pin is at the middle of its
-band-facing edge.
+at the top's registers at the slow corner, less the mean arrival of the
+slice's own registers after its pin, so that the two means coincide. The
+slice's flow writes that mean beside its timing views for each corner,
+from a pin with no slew (237.1 ps at the slow corner and 142.9 ps at the
+fast one in the build of release 1.1). The top adds what the pin's clock
+slew of about 15 ps costs, which the view's clock tree paths give
+(4.4 ps), and aims at 241.5 ps. The chain of buffers that delays a pin
+ends in the buffer size that brings the pin nearest its aim. Each slice's
+clock pin is at the middle of its band-facing edge.
+
+Within the slice, the west and east port registers arrive with the
+slice's mean. The tree builder balances them with the rest, and its skew
+bound of 30 ps holds them within the 30 ps of the mean that sign-off
+allows on port paths.
 
 Modes
 -----
@@ -395,11 +402,11 @@ drive 4 fF.
      - 4,000
    * - slice
      - ``west_valid``, ``west_desc``
-     - 404
+     - 465
      - 4,040
    * - slice
      - ``east_valid``, ``east_result``
-     - 367
+     - 545
      - 4,040
    * - slice
      - ``scan_en``, ``scan_mode``, ``bist_mode``, ``scan_in``,
@@ -413,9 +420,26 @@ drive 4 fF.
 
 The west, east and AHB-Lite figures at the top's pins are the
 specification's. Other top pins on ``core_clk`` get 60% of the cycle
-(0.6 x 727 = 436 ps). A slice pin that passes straight to a top pin gets
-the top's budget and about 40 ps for the port buffers and channel wire
-between them, so 364 + 40 = 404, 327 + 40 = 367 and 436 + 40 = 476 ps. A
+(0.6 x 727 = 436 ps).
+
+The slice's west and east port registers stand at their pins
+(doc/floorplan.rst), so these ports keep inside the slice only what the
+register and its pin buffer need, and leave the rest of the cycle to the
+channel and the top. At the slow corner an east output needs the
+register's clock-to-output (58 ps for ``SDFHx1``), its pin buffer (about
+20 ps) and about 25 ps for on-chip variation between the launching
+register's late clock and the reference register's early one. 160 ps
+inside covers these with room for the register's place in the tree, so
+the east ports get 727 - 22 - 160 = 545 ps outside. A west input needs its
+pin buffer, the register's setup time (about 35 ps), the same 25 ps of
+variation, and the hold buffers that its zero minimum delay asks for at the
+fast corner, which take up to 70 ps at the slow one. It gets 240 ps inside
+and 465 ps outside. With the top's 364 ps and 327 ps and about 40 ps
+for the channel's port buffers and wire, a whole west path has 61 ps to
+spare and a whole east path 178 ps.
+
+A slice test pin that passes straight to a top pin gets the top's budget
+and those 40 ps, 436 + 40 = 476 ps. A
 slice port that is registered on both sides of the boundary gets 436 ps
 outside, which leaves 291 ps inside for the boundary register's
 clock-to-output or setup, a few buffers and 22 ps of uncertainty. In shift

@@ -51,7 +51,7 @@ endef
 # before the slice is filled; the top's come from its final one.
 SLICE_ABSTRACT_SOURCE = eco
 TOP_ABSTRACT_SOURCE = final
-level_views = build/$(1)/abstract/$(1).lef $(foreach corner,slow typical fast,build/$(1)/abstract/$(1)_$(corner).lib)
+level_views = build/$(1)/abstract/$(1).lef $(foreach corner,slow typical fast,build/$(1)/abstract/$(1)_$(corner).lib build/$(1)/abstract/$(1)_$(corner).clock)
 SLICE_VIEWS = $(call level_views,ecmp_slice)
 TOP_VIEWS = $(call level_views,ecmp_top)
 
@@ -59,11 +59,11 @@ define level_abstract
 build/$(1)/abstract/inputs.sha256: STAGE_INPUTS = build/$(1)/$(2)/$(1).odb \
     flow/common/abstract.tcl flow/$(1)/settings.tcl $(LAYOUT_COMMON) constraints/$(1).sdc $(3)
 build/$(1)/abstract/inputs.sha256: STAGE_SETTINGS = threads=$(THREADS_$(1)) source=$(2)
-build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_slow.lib &: build/$(1)/abstract/inputs.sha256
+build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_slow.lib build/$(1)/abstract/$(1)_slow.clock &: build/$(1)/abstract/inputs.sha256
 	LEVEL=$(1) CORNER=slow ABSTRACT_SOURCE=$(2) $(call pnr,$(THREADS_$(1))) flow/common/abstract.tcl >$$(@D)/slow.log 2>&1 || { tail -n 20 $$(@D)/slow.log; exit 1; }
-build/$(1)/abstract/$(1)_typical.lib: build/$(1)/abstract/inputs.sha256
+build/$(1)/abstract/$(1)_typical.lib build/$(1)/abstract/$(1)_typical.clock &: build/$(1)/abstract/inputs.sha256
 	LEVEL=$(1) CORNER=typical ABSTRACT_SOURCE=$(2) $(call pnr,$(THREADS_$(1))) flow/common/abstract.tcl >$$(@D)/typical.log 2>&1 || { tail -n 20 $$(@D)/typical.log; exit 1; }
-build/$(1)/abstract/$(1)_fast.lib: build/$(1)/abstract/inputs.sha256
+build/$(1)/abstract/$(1)_fast.lib build/$(1)/abstract/$(1)_fast.clock &: build/$(1)/abstract/inputs.sha256
 	LEVEL=$(1) CORNER=fast ABSTRACT_SOURCE=$(2) $(call pnr,$(THREADS_$(1))) flow/common/abstract.tcl >$$(@D)/fast.log 2>&1 || { tail -n 20 $$(@D)/fast.log; exit 1; }
 endef
 $(eval $(call level_abstract,ecmp_slice,$(SLICE_ABSTRACT_SOURCE)))
@@ -107,12 +107,14 @@ abstract-top: $(TOP_VIEWS)
 
 # hand-off
 # What chip integration takes: the top's GDS with the slices merged, the
-# LEF and Liberty at each corner of both levels, both levels' netlists and
+# LEF and Liberty at each corner of both levels, the slice's mean register
+# arrival after its clock pin at each corner, both levels' netlists and
 # extracted parasitics, and the constraints, whose modes are chosen by
 # SIGNOFF_MODE. MANIFEST gives each file's sha256.
 HANDOFF = build/handoff
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,ecmp_top.gds ecmp_top.lef ecmp_top_slow.lib ecmp_top_typical.lib \
     ecmp_top_fast.lib ecmp_slice.lef ecmp_slice_slow.lib ecmp_slice_typical.lib ecmp_slice_fast.lib \
+    ecmp_slice_slow.clock ecmp_slice_typical.clock ecmp_slice_fast.clock \
     ecmp_top.v ecmp_slice.v ecmp_top.spef ecmp_slice.spef ecmp_top.sdc ecmp_slice.sdc)
 
 define handoff_copy
@@ -122,7 +124,8 @@ $(HANDOFF)/$(1): $(2)
 endef
 $(eval $(call handoff_copy,ecmp_top.gds,build/ecmp_top/final/ecmp_top.gds))
 $(foreach view,ecmp_top.lef ecmp_top_slow.lib ecmp_top_typical.lib ecmp_top_fast.lib,$(eval $(call handoff_copy,$(view),build/ecmp_top/abstract/$(view))))
-$(foreach view,ecmp_slice.lef ecmp_slice_slow.lib ecmp_slice_typical.lib ecmp_slice_fast.lib,$(eval $(call handoff_copy,$(view),build/ecmp_slice/abstract/$(view))))
+$(foreach view,ecmp_slice.lef ecmp_slice_slow.lib ecmp_slice_typical.lib ecmp_slice_fast.lib \
+    ecmp_slice_slow.clock ecmp_slice_typical.clock ecmp_slice_fast.clock,$(eval $(call handoff_copy,$(view),build/ecmp_slice/abstract/$(view))))
 $(foreach level,ecmp_top ecmp_slice,$(eval $(call handoff_copy,$(level).sdc,constraints/$(level).sdc)))
 
 # The slow session of each level's views extracts the parasitics that are

@@ -22,14 +22,14 @@ sdc = ["constraints/ecmp_slice.sdc"]
 [[timing.port]]
 name = "west*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.404]
+input_ns = [0.0, 0.465]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "east*"
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.367]
+output_ns = [0.0, 0.545]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

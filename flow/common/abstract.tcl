@@ -41,6 +41,16 @@ if {$source in {route eco final}} {
     estimate_parasitics -placement
 }
 read_timing_constraints
+
+# mean register arrival
+# The top aims each slice's clock pin so that this mean, counted from the
+# pin, falls on the mean of its own registers.
+set clock_file [open $abstract_dir/${level}_$corner.clock w]
+foreach clock $clock_ports {
+    puts $clock_file [format "%s %.2f" $clock [mean_clock_arrival $clock]]
+}
+close $clock_file
+
 set model $abstract_dir/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $model
 

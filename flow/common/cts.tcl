@@ -195,35 +195,45 @@ report_clock_latency -digits 1 > $reports/latency_before_repair.rpt
 # The tree builder leaves each slice's clock pin off the top's registers
 # by up to 120 ps once the slice's own insertion delay is counted. A chain
 # of clock buffers at each early block's clock pin brings its registers to
-# the mean arrival of the top's registers at the slow corner. A block's
-# registers lie between its slow view's min_clock_tree_path and
-# max_clock_tree_path, and their mean is taken as the midpoint of the two
-# at a clock slew of 30 ps (273 ps for the slice, whose own sign-off puts
-# the mean at 265 ps).
-proc block_insertion {master} {
+# the mean arrival of the top's registers at the slow corner. The block's
+# views give the mean arrival of its registers from an ideal clock pin,
+# and the view's clock tree paths add what the clock slew at the pin
+# costs.
+proc block_insertion {master clock} {
+    set file [open build/$master/abstract/${master}_slow.clock]
+    set mean ""
+    foreach line [split [read $file] \n] {
+        if {[lindex $line 0] eq $clock} {
+            set mean [lindex $line 1]
+        }
+    }
+    close $file
+    if {$mean eq ""} {
+        error "no mean register arrival of $clock in the slow view of $master"
+    }
     set file [open build/$master/abstract/${master}_slow.lib]
     set text [read $file]
     close $file
-    set delays {}
+    set slew_cost 0.0
     foreach type {min_clock_tree_path max_clock_tree_path} {
         if {![regexp "timing_type : $type;\\s*cell_rise\\((\\w+)\\)\\s*.\\s*values\\(\"(\[^\"\]*)\"\\)" $text -> template values]} {
             error "no $type in the slow view of $master"
         }
-        lappend delays [clock_tree_path $text $template $values]
+        set slew_cost [expr {$slew_cost + ([clock_tree_path $text $template $values $::block_clock_slew] \
+            - [clock_tree_path $text $template $values 0.0]) / 2}]
     }
-    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+    return [expr {$mean + $slew_cost}]
 }
 
-# a clock tree path of a view at a clock slew of 30 ps, between the points
-# of its table
-proc clock_tree_path {text template values} {
+# a clock tree path of a view at a clock slew, between the points of its
+# table
+proc clock_tree_path {text template values slew} {
     set start [string first "lu_table_template($template)" $text]
     if {$start < 0 || ![regexp -start $start {index_1\("([^"]*)"\)} $text -> slews]} {
         error "no template $template in a view"
     }
     set slews [split $slews ,]
     set values [split $values ,]
-    set slew 30.0
     for {set index 1} {$index < [llength $slews] - 1 && [lindex $slews $index] < $slew} {incr index} {}
     set slew_low [lindex $slews [expr {$index - 1}]]
     set slew_high [lindex $slews $index]
@@ -352,10 +362,10 @@ proc tap_earlier {pin_name clock target} {
 }
 
 proc align_blocks {block_pins} {
-    global block block_clock_buffer dbu
+    global block block_clock_buffer block_clock_trim_buffers dbu
     set moved 0
     foreach {pin_name master clock} $block_pins {
-        set target [expr {[mean_clock_arrival $clock slow] - [block_insertion $master]}]
+        set target [expr {[mean_clock_arrival $clock slow] - [block_insertion $master $clock]}]
         if {[slow_arrival [get_pins $pin_name] $clock] > $target + 10.0} {
             incr moved [tap_earlier $pin_name $clock $target]
         }
@@ -365,7 +375,7 @@ proc align_blocks {block_pins} {
         estimate_parasitics -placement
     }
     foreach {pin_name master clock} $block_pins {
-        set insertion [block_insertion $master]
+        set insertion [block_insertion $master $clock]
         set target [expr {[mean_clock_arrival $clock slow] - $insertion}]
         set pin [get_pins $pin_name]
         set arrival [slow_arrival $pin $clock]
@@ -375,8 +385,8 @@ proc align_blocks {block_pins} {
         while {$target - $arrival > ($step eq "" ? 10.0 : $step / 2)} {
             set location [centre [[[$block findInst [file dirname $pin_name]] findITerm $clock] getBBox]]
             set location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
-            insert_buffer -buffer_cell $block_clock_buffer -load_pins $pin -location $location \
-                -buffer_name block_clock_delay -net_name block_clock_delay
+            set last [insert_buffer -buffer_cell $block_clock_buffer -load_pins $pin -location $location \
+                -buffer_name block_clock_delay -net_name block_clock_delay]
             estimate_parasitics -placement
             set before $arrival
             set arrival [slow_arrival $pin $clock]
@@ -385,6 +395,24 @@ proc align_blocks {block_pins} {
             if {$step <= 0 || $added > 40} {
                 error "the chain at $pin_name does not delay its clock"
             }
+        }
+        # One buffer is a step of about 23 ps, so the last one of the chain
+        # takes the size that brings the pin nearest its aim.
+        if {$added} {
+            set best_cell $block_clock_buffer
+            set best_error [expr {abs($target - $arrival)}]
+            foreach cell $block_clock_trim_buffers {
+                replace_cell $last [get_lib_cells */$cell]
+                estimate_parasitics -placement
+                set error [expr {abs($target - [slow_arrival $pin $clock])}]
+                if {$error < $best_error} {
+                    set best_cell $cell
+                    set best_error $error
+                }
+            }
+            replace_cell $last [get_lib_cells */$best_cell]
+            estimate_parasitics -placement
+            set arrival [slow_arrival $pin $clock]
         }
         puts [format "cts: %s from %.1f to %.1f ps with %d buffers, aim %.1f ps (insertion %.1f ps)" \
             $pin_name $first $arrival $added $target $insertion]
@@ -440,6 +468,7 @@ repair_timing -hold -hold_margin $hold_margin
 if {$has_blocks} {
     repair_violators
 }
+puts "cts: [join_port_groups] buffers joined the port registers' fences"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -301,6 +301,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+join_port_groups
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -28,6 +28,7 @@ repair_timing -setup
 # were buffered, which leaves the input on logic. Such inputs get their
 # buffer here. Outputs keep theirs, and would get a second one.
 buffer_ports -inputs -buffer_cell $port_buffer
+puts "place: [join_port_groups] port buffers joined their registers' fences"
 detailed_placement
 check_placement -verbose
 save_stage place

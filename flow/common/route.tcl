@@ -63,6 +63,7 @@ if {$global_wns < 0 || $global_hold < 0} {
     }
     repair_timing -setup -setup_margin $setup_margin {*}$setup_options
     repair_timing -hold -hold_margin $hold_margin
+    join_port_groups
     detailed_placement
     check_placement -verbose
     global_route -start_incremental
@@ -117,6 +118,7 @@ if {$routed_wns < 0 || $routed_hold < 0 || $has_blocks} {
     if {$has_blocks} {
         repair_violators
     }
+    join_port_groups
     detailed_placement
     global_route -end_incremental
     route_details

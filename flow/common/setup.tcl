@@ -104,3 +104,97 @@ proc save_stage {stage} {
     write_db $dir/$::level.odb
     write_def $dir/$::level.def
 }
+
+# port groups
+# Buffers between a fenced port register and its pin join the register's
+# group, so that they stand in the fence beside it rather than outside.
+# A register's output may also feed the next scan flop.
+proc join_port_groups {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach group [$block getGroups] {
+        if {![string match *_ports_* [$group getName]]} {
+            continue
+        }
+        foreach register [$group getInsts] {
+            foreach pin [$register getITerms] {
+                set net [$pin getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set name [[$pin getMTerm] getName]
+                if {$name eq "D"} {
+                    set direction input
+                } elseif {$name in {Q QN}} {
+                    set direction output
+                } else {
+                    continue
+                }
+                incr joined [join_path $group $net $direction]
+            }
+        }
+    }
+    return $joined
+}
+
+proc join_path {group net direction} {
+    set cells {}
+    set at_port 0
+    for {set depth 0} {$depth < 12 && !$at_port} {incr depth} {
+        set loads {}
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "SI"} {
+                lappend loads [$pin getInst]
+            }
+        }
+        set at_port [llength [$net getBTerms]]
+        if {[llength $loads] != ($direction eq "output" && $at_port ? 0 : 1)} {
+            return 0
+        }
+        if {$at_port} {
+            break
+        }
+        if {$direction eq "input"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                return 0
+            }
+            set cell [$driver getInst]
+        } else {
+            set cell [lindex $loads 0]
+        }
+        if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+            return 0
+        }
+        lappend cells $cell
+        set next ""
+        foreach pin [$cell getITerms] {
+            if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {$direction eq "input" ? [$pin isInputSignal] : [$pin isOutputSignal]} {
+                set next [$pin getNet]
+            }
+        }
+        if {$next eq ""} {
+            return 0
+        }
+        set net $next
+    }
+    if {!$at_port} {
+        return 0
+    }
+    set joined 0
+    foreach cell $cells {
+        set current [$cell getGroup]
+        if {$current ne "NULL" && [$current getName] eq [$group getName]} {
+            continue
+        }
+        if {$current ne "NULL"} {
+            $current removeInst $cell
+        }
+        $group addInst $cell
+        incr joined
+    }
+    return $joined
+}

@@ -340,6 +340,110 @@ foreach group [lsort -real -index 0 $groups] {
     set next_free [spread_pins $names M5 south $from [expr {$from + $span}]]
 }
 
+# port registers
+# The registers of the west and east ports are fenced into bands along
+# their edge, each band beside its pins. The path to the next level is
+# then the register's clock-to-output and the pin buffer, and the wire
+# across the slice falls on a register-to-register path of a full cycle.
+proc is_register {inst} {
+    return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc port_register {bterm} {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                return ""
+            }
+            set inst [$driver getInst]
+            if {[is_register $inst]} {
+                return $inst
+            }
+            if {![is_buffer $inst]} {
+                return ""
+            }
+            set net [[lindex [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]
+        }
+        return ""
+    }
+    # an input with a synchronous reset reaches its register through one gate
+    foreach gates {0 1} {
+        set nets [list [list $net 0]]
+        set found {}
+        while {[llength $nets]} {
+            lassign [lindex $nets 0] net depth
+            set nets [lrange $nets 1 end]
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} {
+                    continue
+                }
+                set inst [$pin getInst]
+                if {[is_register $inst]} {
+                    if {[[$pin getMTerm] getName] eq "D"} {
+                        lappend found $inst
+                    }
+                    continue
+                }
+                set step [expr {[is_buffer $inst] ? 0 : 1}]
+                if {$depth + $step > $gates} {
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [list [$output getNet] [expr {$depth + $step}]]
+                    }
+                }
+            }
+        }
+        if {[llength $found]} {
+            break
+        }
+    }
+    return [expr {[llength $found] == 1 ? [lindex $found 0] : ""}]
+}
+
+set band_rows [expr {round($port_band_height / $row_height)}]
+set strip [expr {round($port_strip_width / $site_width) * $site_width}]
+set last_band [expr {max(0, int(floor(($core_top - $row_height) / ($band_rows * $row_height))) - 1)}]
+foreach {side patterns x0 x1} [list \
+    west {west_valid west_desc*} 0 [expr {4 * $site_width + $strip}] \
+    east {east_valid east_result*} [expr {$core_right - $strip}] $width] {
+    set bands {}
+    set unregistered {}
+    foreach name [port_bits $patterns] {
+        set bterm [$block findBTerm $name]
+        set register [port_register $bterm]
+        if {$register eq ""} {
+            lappend unregistered $name
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set band [expr {max(0, min(int(($y - $row_height) / ($band_rows * $row_height)), $last_band))}]
+        dict lappend bands $band $register
+    }
+    set count 0
+    dict for {band registers} $bands {
+        set y0 [expr {$row_height + $band * $band_rows * $row_height}]
+        set y1 [expr {$band == $last_band ? $core_top : $y0 + $band_rows * $row_height}]
+        set region [odb::dbRegion_create $block ${side}_ports_$band]
+        odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+        set group [odb::dbGroup_create $region ${side}_ports_$band]
+        foreach register [lsort -unique $registers] {
+            $group addInst $register
+            incr count
+        }
+    }
+    puts [format "floorplan: %s port registers %d in %d bands of %.2f um, %.3f um of rows wide, %d ports without one (%s)" \
+        $side $count [dict size $bands] [expr {$band_rows * $row_height}] $strip [llength $unregistered] $unregistered]
+}
+
 save_stage floorplan
 set regions_file [open [stage_dir floorplan]/regions.tcl w]
 puts $regions_file [list set region_boxes $region_boxes]

@@ -60,6 +60,11 @@ set scan_groups {core_clk {8 0}}
 set port_buffer BUFx4_ASAP7_75t_R
 set place_density 0.68
 
+# Port registers stand in bands of 20 rows along their edge, two register
+# widths and a tap wide.
+set port_band_height 5.4
+set port_strip_width 2.808
+
 # clock tree and repair
 # Clock wires are estimated on M5, which has a third of the resistance
 # that the platform assumes for clocks. The hold margin covers the 4 to

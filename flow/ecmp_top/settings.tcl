@@ -67,6 +67,10 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set macro_clock_pins {}
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set block_clock_buffer BUFx4f_ASAP7_75t_L
+# slices' clock pins see about 15 ps of slew at the slow corner
+set block_clock_slew 15.0
+set block_clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
 # fabric_clk enters at the south edge, 265 um from its tree in the band
 set clock_feed_span 80
 set clock_feed_buffer BUFx12f_ASAP7_75t_L
