@@ -84,9 +84,12 @@ if {$mode eq "shift"} {
 }
 
 # west descriptor
+# the top drives each west pin through its port buffer and channel wire,
+# which take at least 10 ps at the fast corner, and checks hold at the pin
+# on the slice's views, so the slice pads its west inputs only past that.
 set west_ports [get_ports {west_valid west_desc*}]
 set_input_delay {*}$outside -max $west_budget $west_ports
-set_input_delay {*}$outside -min 0 $west_ports
+set_input_delay {*}$outside -min 10 $west_ports
 
 # east result
 set east_ports [get_ports {east_valid east_result*}]

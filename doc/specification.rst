@@ -372,7 +372,7 @@ Port budgets
 ~~~~~~~~~~~~
 
 Delays outside the block, in ps, on the clock of the port. Minimum
-delays are 0. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs
+delays are 0, except at the slice's west inputs, which take 10 ps. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs
 drive 4 fF.
 
 .. list-table::
@@ -432,9 +432,16 @@ register's late clock and the reference register's early one. 160 ps
 inside covers these with room for the register's place in the tree, so
 the east ports get 727 - 22 - 160 = 545 ps outside. A west input needs its
 pin buffer, the register's setup time (about 35 ps), the same 25 ps of
-variation, and the hold buffers that its zero minimum delay asks for at the
+variation, and the hold buffers that its minimum delay asks for at the
 fast corner, which take up to 70 ps at the slow one. It gets 240 ps inside
-and 465 ps outside. With the top's 364 ps and 327 ps and about 40 ps
+and 465 ps outside. The top drives each west pin through its port buffer
+and channel wire, which take at least 10 ps at the fast corner (16 ps in
+the build of release 1.1), and checks hold at the pin on the slice's
+views. The slice therefore takes a minimum delay of 10 ps at its west
+inputs, and its hold buffers there cover only what the top's path leaves.
+With 0 ps, the slice and the top each padded these paths to their own
+margin, and flat timing found 25 ps of hold to spare at the fast corner
+on paths that missed setup by 1.3 ps at the slow corner. With the top's 364 ps and 327 ps and about 40 ps
 for the channel's port buffers and wire, a whole west path has 61 ps to
 spare and a whole east path 178 ps.
 

@@ -9,24 +9,35 @@ that every mode is covered. Where no setup or hold endpoint fails, the
 routed database is copied through unchanged and the stage says so. Fill,
 the GDS and the timing views read the ECO database.
 
-Where endpoints fail, the stage works in this order:
+Where endpoints fail, or a hold buffer can be taken off a path between a
+slice pin and a top pin, the stage works in this order:
 
-1. Each cell on the worst path of an endpoint under the setup margin
+1. At the top, the clock tree and route stages repair hold on estimated
+   wires, on which the top's registers read later against the slices'
+   clock pins than they do once routed. A path between a slice pin and a
+   top pin can so carry more hold buffers than the routed wires need.
+   Each hold buffer on such a path is taken off where the path keeps the
+   10 ps hold margin and 3 ps more at both corners without it, judged by
+   the slack through the buffer less its delay. In the build of release
+   1.1 this took 1,750 buffers off, most of them on the east outputs,
+   which had carried up to five, and left the top's worst hold at
+   +10.1 ps.
+2. Each cell on the worst path of an endpoint under the setup margin
    (5 ps, the flow's ``setup_margin``) takes the next faster threshold
    voltage of the same footprint. A swap is kept if the endpoint gains,
    the worst setup slack stays where it was or above the margin, and hold
    through the cell keeps the 10 ps hold margin. This is done for up to
    three rounds, since a swap can slow another path off the same driver.
-2. Setup repair sizes or buffers what is still under the margin. Hold
+3. Setup repair sizes or buffers what is still under the margin. Hold
    repair runs only if the edits took hold below both the margin and the
    routed figure.
-3. Cells that kept their footprint and place are locked while the changed
+4. Cells that kept their footprint and place are locked while the changed
    ones are legalized, and are placed again afterwards.
-4. The wires of every net whose pins changed or moved are taken off, and
+5. The wires of every net whose pins changed or moved are taken off, and
    global and detailed routing run incrementally. If the router stops on
    a pin without access (DRT-1231), the wires of the nets that it names
    are taken off too and the route is run once more.
-5. The layout is extracted and timed again, and router markers that
+6. The layout is extracted and timed again, and router markers that
    ``signoff/pending`` does not list stop the stage, as the route gate does.
 
 Cause

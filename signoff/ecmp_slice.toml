@@ -22,7 +22,7 @@ sdc = ["constraints/ecmp_slice.sdc"]
 [[timing.port]]
 name = "west*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.465]
+input_ns = [0.01, 0.465]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -51,7 +51,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "west*"
 modes = ["shift"]
-input_ns = [0.0, 4.04]
+input_ns = [0.01, 4.04]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -120,11 +120,100 @@ proc write_reports {} {
     puts "eco: $violations slew, load or fanout violations"
 }
 
+# hold buffers across the slices' edges
+# The tree and route stages repair hold on estimated wires, on which the
+# top's registers read later against the slices' pins than they do once
+# routed, so a path between a slice pin and a top pin can carry more hold
+# buffers than the routed wires need. Such a buffer is taken out where the
+# path keeps the hold margin and 3 ps more at both corners without it.
+set hold_trim_guard 3
+proc edge_hold_buffers {} {
+    set chains {}
+    foreach bterm [$::block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+        set chain {}
+        for {set depth 0} {$depth < 16} {incr depth} {
+            set pins [$net getITerms]
+            if {[llength $pins] != ([llength [$net getBTerms]] ? 1 : 2)} {
+                break
+            }
+            if {$output} {
+                set next [$net getFirstOutput]
+            } else {
+                set next [lindex [lmap pin $pins {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+            }
+            if {$next eq "" || $next eq "NULL"} {
+                break
+            }
+            set inst [$next getInst]
+            if {[[$inst getMaster] isBlock]} {
+                if {[llength $chain]} {
+                    lappend chains $chain
+                }
+                break
+            }
+            if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+                break
+            }
+            lappend chain [$inst getName]
+            set net [[$inst findITerm [expr {$output ? "A" : "Y"}]] getNet]
+            if {$net eq "NULL"} {
+                break
+            }
+        }
+    }
+    return $chains
+}
+
+proc early_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(core_clk \^\) r (-?[0-9.]+):[-0-9.]+ f (-?[0-9.]+):} $text -> rise fall]} {
+        error "no early arrival at [get_full_name $pin] at the $corner corner"
+    }
+    return [list $rise $fall]
+}
+
+# hold slack at a corner without the buffer, as the slack through its
+# output less its delay on the slower of the two edges
+proc slack_without {name corner} {
+    set paths [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner $corner]
+    if {![llength $paths]} {
+        return ""
+    }
+    lassign [early_arrival [get_pins $name/A] $corner] rise_in fall_in
+    lassign [early_arrival [get_pins $name/Y] $corner] rise_out fall_out
+    return [expr {[get_property [lindex $paths 0] slack] - max($rise_out - $rise_in, $fall_out - $fall_in)}]
+}
+
+proc spare_hold_buffer {name} {
+    global corners hold_margin hold_trim_guard
+    if {![string match hold* $name]} {
+        return 0
+    }
+    foreach corner_name $corners {
+        set slack [slack_without $name $corner_name]
+        if {$slack eq "" || $slack < $hold_margin + $hold_trim_guard} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set edge_chains [expr {$has_blocks ? [edge_hold_buffers] : {}}]
+set spare [llength [lmap chain $edge_chains {
+    expr {[llength [lmap name $chain {expr {[spare_hold_buffer $name] ? $name : [continue]}}]] ? 1 : [continue]}
+}]]
+puts "eco: [llength $edge_chains] buffer chains between slice and top pins, $spare with a hold buffer to spare"
+
 # nothing fails
 # The routed database goes on unchanged, byte for byte, so the stages
 # after this one see the same layout. The copies take the time of the
 # copy, or make would take them as older than the stage's inputs.
-if {![llength $failing]} {
+if {![llength $failing] && !$spare} {
     puts "eco: no failing endpoint, the routed database is copied through"
     foreach suffix {odb def} {
         file copy -force [stage_dir route]/$level.$suffix $reports/$level.$suffix
@@ -195,6 +284,18 @@ foreach net [$block getNets] {
         dict set nets_before [$net getName] [net_pins $net]
     }
 }
+
+# spare hold buffers out
+set trimmed 0
+foreach chain $edge_chains {
+    foreach name $chain {
+        if {[llength [get_cells -quiet $name]] == 1 && [spare_hold_buffer $name]} {
+            remove_buffers [get_cells $name]
+            incr trimmed
+        }
+    }
+}
+puts "eco: $trimmed hold buffers taken off paths between slice and top pins"
 
 # faster threshold voltages on the failing paths
 # Each cell on the worst path of an endpoint under the setup margin takes
