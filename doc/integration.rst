@@ -153,9 +153,15 @@ Slice budgets
 
 Each slice port is constrained in the slice's own SDC with an external
 delay on ``core_clk`` (727 ps in func mode), so the slice has the rest of
-the cycle inside. Ports that pass straight to a top pin (``west_*``,
-``east_*`` and the test pins) get the top's budget at that pin and 40 ps
-for the port buffers and channel wire in the top. Every other port is
+the cycle inside. The west and east port registers stand at their pins, so
+``west_*`` and ``east_*`` keep only what these registers and their pin
+buffers need inside the slice (262 ps and 182 ps, uncertainty included)
+and leave the rest to the channel and the top (doc/specification.rst).
+The test pins pass straight to a top pin and get the top's budget at that
+pin and 40 ps for the port buffers and channel wire in the top. The west
+inputs take a minimum delay of 10 ps, which the top's port buffer and
+channel wire cover, and the top checks hold at those pins on the slice's
+views. Every other port is
 registered on both sides of the boundary, and the top has 436 ps of the
 cycle for the path from its own register to a slice input, or from a
 slice output to its own register.
@@ -173,7 +179,7 @@ flat-timing`` writes into ``build/flat/inputs``. It reports three views:
 * flat: both final netlists with their extraction, across the same pins.
 
 The figures below come from ``make pin-budgets`` on the layouts of commit
-``1ce6234`` and are copied from ``build/pin_budgets/table.txt``. The run
+``b357c1d`` and are copied from ``build/pin_budgets/table.txt``. The run
 takes under a minute at two threads. Every figure of the top column rests
 on the slices' timing views and is an estimate. No worst path of the slice
 or flat columns passes through a macro, so none of them rests on the
@@ -195,164 +201,164 @@ macros' typical-only views.
      - Hold, flat
    * - ``west_*``
      - in
-     - 404 (364 + 40)
-     - 323
-     - +55.3
-     - +11.4
-     - +31.9
-     - +14.0
-     - +18.7
-     - +15.3
+     - 465
+     - 262
+     - +15.6
+     - +14.5
+     - +14.1
+     - +14.6
+     - +14.8
+     - +7.0
    * - ``east_*``
      - out
-     - 367 (327 + 40)
-     - 360
-     - +14.5
-     - +7.3
-     - -18.2
-     - +44.3
-     - +54.6
-     - +50.1
+     - 545
+     - 182
+     - +6.7
+     - +59.4
+     - +59.8
+     - +17.4
+     - +14.7
+     - +26.9
    * - ``cfg_*``
      - in
      - 436
      - 291
-     - +61.3
-     - +134.0
-     - +133.9
-     - +17.9
-     - +86.8
-     - +86.9
+     - +28.4
+     - +126.7
+     - +126.6
+     - +24.1
+     - +89.5
+     - +89.6
    * - ``tbl_*``
      - in
      - 436
      - 291
-     - +34.3
-     - +121.4
-     - +121.4
-     - +17.2
-     - +56.1
-     - +56.3
+     - +37.6
+     - +129.1
+     - +129.0
+     - +11.0
+     - +65.0
+     - +65.2
    * - ``tbl_*``
      - out
      - 436
      - 291
-     - +48.0
-     - +224.7
-     - +225.2
-     - +29.4
-     - +47.9
-     - +48.0
+     - +31.4
+     - +157.3
+     - +157.6
+     - +42.4
+     - +37.9
+     - +37.9
    * - ``ivl_*``
      - in
      - 436
      - 291
-     - +59.4
-     - +136.8
-     - +136.8
-     - +15.8
-     - +88.0
-     - +88.1
+     - +18.2
+     - +98.4
+     - +98.2
+     - +24.5
+     - +99.6
+     - +99.8
    * - ``link_*``
      - in
      - 436
      - 291
-     - +29.3
-     - +90.0
-     - +89.9
-     - +15.1
-     - +93.1
-     - +93.2
+     - +39.4
+     - +113.4
+     - +113.2
+     - +11.0
+     - +102.0
+     - +102.2
    * - ``link_*``
      - out
      - 436
      - 291
-     - +25.6
-     - +114.8
-     - +115.3
-     - +53.0
-     - +50.2
-     - +50.2
+     - -7.0
+     - +94.4
+     - +94.8
+     - +57.3
+     - +39.3
+     - +39.5
    * - ``list_*``
      - in
      - 436
      - 291
-     - +41.9
-     - +166.3
-     - +166.2
-     - +28.6
-     - +81.5
-     - +81.6
+     - +53.7
+     - +158.2
+     - +158.0
+     - +23.5
+     - +79.7
+     - +79.9
    * - ``list_*``
      - out
      - 436
      - 291
-     - +43.6
-     - +181.7
-     - +182.2
-     - +40.9
-     - +39.3
-     - +39.3
+     - -1.2
+     - +100.3
+     - +100.8
+     - +38.4
+     - +36.1
+     - +36.1
    * - ``move_*``
      - in
      - 436
      - 291
-     - +44.4
-     - +133.2
-     - +133.1
-     - +16.0
-     - +72.2
-     - +72.3
+     - +23.5
+     - +100.4
+     - +100.2
+     - +15.5
+     - +91.0
+     - +91.2
    * - ``move_*``
      - out
      - 436
      - 291
-     - +63.9
-     - +198.5
-     - +199.1
-     - +28.7
-     - +53.3
-     - +53.4
+     - +63.2
+     - +130.9
+     - +131.6
+     - +36.2
+     - +59.3
+     - +59.3
    * - ``bist_*``
      - in
      - 436, ``bist_mode`` 476 (436 + 40)
      - 291, ``bist_mode`` 251
-     - +35.9
-     - +102.0
-     - +101.9
-     - +14.7
-     - +105.0
-     - +103.6
+     - +45.5
+     - +125.9
+     - +125.7
+     - +20.7
+     - +125.9
+     - +126.1
    * - ``bist_*``
      - out
      - 436
      - 291
-     - +36.6
-     - +131.5
-     - +131.4
-     - +33.8
-     - +46.2
-     - +46.2
+     - +12.2
+     - +112.4
+     - +112.9
+     - +36.4
+     - +54.3
+     - +54.3
    * - ``scan_*``
      - in
      - 476 (436 + 40)
      - 251
-     - +8,684.8
-     - +7,986.6
-     - +8,007.1
-     - +13.3
-     - +36.7
-     - +33.3
+     - +8,715.7
+     - +7,651.8
+     - +7,651.4
+     - +15.2
+     - +65.9
+     - +58.2
    * - ``scan_*``
      - out
      - 476 (436 + 40)
      - 251
-     - +8,699.0
-     - +8,122.0
-     - +8,092.3
-     - +30.9
-     - +65.8
-     - +70.0
+     - +8,687.1
+     - +7,699.0
+     - +7,721.6
+     - +36.5
+     - +32.7
+     - +43.0
    * - ``core_clk``
      - in
      - clock
@@ -367,12 +373,12 @@ macros' typical-only views.
      - in
      - 436
      - 291
-     - +75.1
-     - +141.0
-     - +140.9
-     - +24.0
-     - +125.0
-     - +125.2
+     - +81.9
+     - +155.3
+     - +155.1
+     - +24.1
+     - +113.5
+     - +113.8
 
 The slice column counts only the part inside the slice, against the
 budget inside it. The top and flat columns count the whole path from a
@@ -389,16 +395,22 @@ flops. Both are timed with the multicycle of 13 cycles, which gives the
 large setup figures. The worst slack of the group is therefore that of
 ``scan_in`` and ``scan_out``.
 
-Only the east outputs miss, flat, by 18.2 ps at
-``u_slice1/east_result[19]``, which stands on the pending list as
-``flat:timing:setup`` (runs/flat_timing.rst). The same pin is the worst
-of the group in the slice alone, where it leaves 14.5 ps of its 360 ps,
-and on the views it reads +7.3 ps at ``u_slice3``. The views count the
-top's port delays from the mean clock arrival of the top's own registers,
-while flat timing takes the mean over the registers of both levels, which
-is about 25 ps earlier at the slow corner, so the views read these pins
-better than flat. The west inputs have the smallest hold margin at every
-level, 14.0 ps in the slice alone and 15.3 ps flat.
+Every group meets setup and hold flat and on the views. The west inputs
+have the smallest margins, +14.1 ps of setup and +7.0 ps of hold flat.
+The east outputs, which missed by 18.2 ps flat in release 1.0, now leave
+59.8 ps. Setup across the slice edges reads the same flat and on the
+views to 0.4 ps, since the slices' registers and the top's arrive
+together at the slow corner. Hold at the fast corner differs by about
+9 ps at the slice edges, where the slices' registers lead the top's, so
+the views read the west inputs better than flat and the east outputs
+worse.
+
+In the slice alone, the ``link_*`` and ``list_*`` outputs read -7.0 and
+-1.2 ps here, while the slice's sign-off run meets every path, with
++16.9 ps at its worst (a ``west_desc`` input). This view reads port paths
+lower than sign-off does, as it did in release 1.0 (+14.5 ps on the east
+outputs against a sign-off worst of +30.0 ps). The difference was not
+traced, and sign-off's figure is the one that counts.
 
 The worst pin of every figure is listed under the table in
 ``build/pin_budgets/table.txt``. A group that matches no pin in a view, or

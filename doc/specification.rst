@@ -428,12 +428,13 @@ register and its pin buffer need, and leave the rest of the cycle to the
 channel and the top. At the slow corner an east output needs the
 register's clock-to-output (58 ps for ``SDFHx1``), its pin buffer (about
 20 ps) and about 25 ps for on-chip variation between the launching
-register's late clock and the reference register's early one. 160 ps
-inside covers these with room for the register's place in the tree, so
-the east ports get 727 - 22 - 160 = 545 ps outside. A west input needs its
+register's late clock and the reference register's early one. 182 ps
+inside, 22 ps of it the uncertainty, covers these with room for the
+register's place in the tree, so the east ports get 727 - 182 = 545 ps
+outside. A west input needs its
 pin buffer, the register's setup time (about 35 ps), the same 25 ps of
 variation, and the hold buffers that its minimum delay asks for at the
-fast corner, which take up to 70 ps at the slow one. It gets 240 ps inside
+fast corner, which take up to 70 ps at the slow one. It gets 262 ps inside
 and 465 ps outside. The top drives each west pin through its port buffer
 and channel wire, which take at least 10 ps at the fast corner (16 ps in
 the build of release 1.1), and checks hold at the pin on the slice's

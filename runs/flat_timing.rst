@@ -527,3 +527,288 @@ through the AND gate of its synchronous reset, and ``west_desc[158]`` and
 ``west_desc[159]`` drive nothing in the slice. The trace found the same
 registers in all six slices at both corners. Only the func mode was
 measured. The table is in ``runs/excerpts/flat_timing.txt``.
+
+Release 1.1
+-----------
+
+The table and the distances above give two causes of the 18.2 ps miss.
+The east port registers stood in the body of the slice, so an east output
+spent 227 ps of its budget on wire and repeaters inside the slice. And
+the top aimed each slice's clock pin with an insertion of 267.2 ps, the
+midpoint of the slice view's clock tree paths, while the slice's
+registers arrive 242 ps after the pin. The slices' registers so ran about
+25 ps ahead of the top's, and the flat reference, which the slices'
+registers dominate, ran 22.3 ps ahead of the top's own. The port
+registers themselves were at their slice's mean, not at its tail. The
+74.5 ps between the launch of ``u_slice1/east_result[19]`` and the
+reference in the report of release 1.0 is the launch's late arrival
+against the reference's early one, about 5% each way of some 480 ps of
+clock, on top of the 22.3 ps.
+
+The fixes went into one rebuild (commits ``bb0ed57`` and ``b357c1d``):
+
+- The west and east port registers and their buffers are fenced into
+  bands of 20 rows along their own edge, each beside its pins
+  (doc/floorplan.rst). The slice's port budgets are derived again from
+  where the registers now stand, 465 ps outside for the west inputs and
+  545 ps for the east outputs (doc/specification.rst). The top's 364 ps
+  and 327 ps are unchanged.
+- The slice's view session writes the mean arrival of the slice's
+  registers after its clock pin at each corner (237.1 ps slow, 142.9 ps
+  fast, from a pin with no slew). The top aims each slice's pin with that
+  mean, plus 4.4 ps for the pin's clock slew of 15 ps, and ends each
+  delay chain with the buffer size that brings the pin nearest its aim
+  (all six within 3 ps at the tree stage).
+- The slice takes a minimum delay of 10 ps at its west inputs, which the
+  top's port buffer and channel wire cover (16 ps at the fast corner),
+  and the top checks hold at the pin on the slice's views. With 0 ps, the
+  slice and the top each padded the west inputs to their own margin:
+  flat timing found 25 ps of hold to spare at the fast corner on paths
+  that missed setup by 1.3 ps at the slow one.
+- The top's ECO takes hold buffers off the paths between slice pins and
+  top pins where the routed wires keep the hold margin without them
+  (runs/eco.rst). The clock tree and route stages had repaired hold on
+  estimated wires, on which the top's registers read about 20 ps later
+  than routed, and left up to five hold buffers on an east output that
+  the routed layout did not need. The ECO took 1,750 off.
+
+Clock arrivals after the fix, from ``make clock-table`` on the build of
+commit ``b357c1d``:
+
+.. list-table:: Slow corner, after
+   :header-rows: 1
+
+   * - Slice
+     - Clock pin
+     - Mean
+     - West min
+     - West max
+     - East min
+     - East max
+   * - ``u_slice0``
+     - 289.2
+     - 529.7
+     - 527.1
+     - 532.0
+     - 524.1
+     - 526.2
+   * - ``u_slice1``
+     - 296.7
+     - 537.7
+     - 535.1
+     - 540.0
+     - 532.0
+     - 534.1
+   * - ``u_slice2``
+     - 293.9
+     - 534.9
+     - 532.4
+     - 537.3
+     - 529.3
+     - 531.4
+   * - ``u_slice3``
+     - 291.2
+     - 536.3
+     - 533.7
+     - 538.6
+     - 530.7
+     - 532.8
+   * - ``u_slice4``
+     - 291.9
+     - 533.5
+     - 530.9
+     - 535.9
+     - 527.9
+     - 530.0
+   * - ``u_slice5``
+     - 292.6
+     - 536.9
+     - 534.3
+     - 539.2
+     - 531.2
+     - 533.3
+   * - All 83,828 registers
+     -
+     - 534.8
+     -
+     -
+     -
+     -
+   * - The top's own 7,430
+     -
+     - 535.0
+     -
+     -
+     -
+     -
+
+.. list-table:: Fast corner, after
+   :header-rows: 1
+
+   * - Slice
+     - Clock pin
+     - Mean
+     - West min
+     - West max
+     - East min
+     - East max
+   * - ``u_slice0``
+     - 178.1
+     - 322.7
+     - 323.1
+     - 328.0
+     - 321.3
+     - 324.3
+   * - ``u_slice1``
+     - 180.1
+     - 325.1
+     - 325.4
+     - 330.4
+     - 323.7
+     - 326.7
+   * - ``u_slice2``
+     - 184.2
+     - 329.2
+     - 329.6
+     - 334.5
+     - 327.8
+     - 330.8
+   * - ``u_slice3``
+     - 168.9
+     - 315.6
+     - 315.9
+     - 320.9
+     - 314.2
+     - 317.2
+   * - ``u_slice4``
+     - 166.5
+     - 311.7
+     - 312.1
+     - 317.0
+     - 310.3
+     - 313.3
+   * - ``u_slice5``
+     - 171.7
+     - 317.8
+     - 318.1
+     - 323.1
+     - 316.4
+     - 319.4
+   * - All 83,828 registers
+     -
+     - 321.3
+     -
+     -
+     -
+     -
+   * - The top's own 7,430
+     -
+     - 330.3
+     -
+     -
+     -
+     -
+
+At the slow corner the flat mean and the top's own mean now coincide
+(534.8 and 535.0 ps), and the slices' means lie 5.3 ps below to 2.7 ps
+above them. At the fast corner the slices' registers arrive 1.1 to
+18.6 ps before the top's own, 10.0 ps on average, because the top's tree
+and the delay chains at the slices' pins scale differently between the
+corners. Every port register lies within 5.7 ps of its slice's mean at
+the slow corner.
+
+The port registers now stand at their pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Port registers
+     - Min (um)
+     - Median (um)
+     - Max (um)
+   * - West
+     - 158
+     - 1.0
+     - 2.5
+     - 6.7
+   * - East
+     - 57
+     - 1.7
+     - 3.4
+     - 7.2
+
+``make flat-timing`` on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow (ps)
+     - Hold, slow (ps)
+     - Setup, fast (ps)
+     - Hold, fast (ps)
+   * - func
+     - +12.1
+     - +17.7
+     - +141.4
+     - +7.0
+   * - mbist
+     - +12.1
+     - +17.7
+     - +141.4
+     - +7.0
+   * - shift
+     - +4,636.4
+     - +17.7
+     - +5,339.7
+     - +7.0
+
+No slew, load or macro input limit is broken, and the check says FLAT
+TIMING PASS, so the pending row of the flat setup miss is gone. The worst
+setup path lies inside the top (``move_weight_q[49]`` to
+``u_move_engine.weight_middle[23]``, +12.1 ps), then come the west inputs
+(+14.1 ps on ``west0_desc[5]``). The east outputs, which missed by
+18.2 ps, now leave at least 59.8 ps (``make pin-budgets`` on the same
+build, flat column, doc/integration.rst). Hold is worst on the west inputs of
+``u_slice1`` and ``u_slice2`` (+7.0 ps).
+
+``make level-paths`` on the same build (func, slack in ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12
+
+   * - Path
+     - Check
+     - Flat
+     - Top on views
+     - Slice alone
+   * - ``move_weight_q[49]`` to ``u_move_engine.weight_middle[23]``
+     - setup, slow
+     - +12.1
+     - +12.1
+     - 
+   * - ``west0_desc[5]`` to ``u_slice0/west_key_q[5]``
+     - setup, slow
+     - +14.1
+     - +13.9
+     - +31.7
+   * - ``west2_desc[137]`` to ``u_slice2/west_handle_q[11]``
+     - hold, fast
+     - +7.0
+     - +15.7
+     - +25.5
+   * - ``u_slice4/east_result[28]`` to ``east4_result[28]``
+     - hold, fast
+     - +26.9
+     - +17.6
+     - +21.2
+
+Setup at the slow corner now reads the same flat and on the views, to
+0.2 ps, since the references coincide there. Hold at the fast corner
+differs by about 9 ps either way at the slice edges, the amount by which
+the slices' registers lead the top's at that corner: the views read the
+west inputs 8.7 ps better than flat and the east outputs 9.3 ps worse.
+The top's ECO keeps 13 ps of hold on the views, so the west inputs keep
++7.0 ps flat.
