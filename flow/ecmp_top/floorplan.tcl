@@ -32,8 +32,8 @@ set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 # die
 # The band between u_slice2 and u_slice3 holds the top logic at the
 # starting utilization over the width of the slices. Channels are at
-# least the set width, and the slices' x keeps their vertical pins on the
-# top's M5 and M7 tracks.
+# least the set width, and the edge channel is a multiple of 0.432 um, so
+# that the slices' vertical pins stay on the top's M3 and M5 tracks.
 set channel [expr {floor($slice_channel / $row_height) * $row_height}]
 set margin [expr {floor($edge_channel / 0.432) * 0.432}]
 set width [expr {$slice_width + 2 * $margin}]
@@ -93,17 +93,17 @@ set band_top [expr {(($band_top_dbu - $halo_dbu) / $row_dbu) * $row_dbu / double
 puts [format "floorplan: die %.3f x %.3f um, band %.3f to %.3f um, channels %.3f and %.3f um" \
     $width $height $band_bottom $band_top $channel $margin]
 
-# The synthesized logic is held to the band. The channels take only the
-# port buffers and repeaters that the flow adds.
+# The synthesized logic is held to the band by a group in the region.
+# Cells that the flow adds later join no group, so the legalizer puts them
+# in the band or in the channels, wherever their place is free.
 set region [odb::dbRegion_create $block band]
 set region_boxes [list [list 0 $band_bottom $width $band_top]]
 
-# Cells that the flow adds can stand only outside the region. The clock
-# pins of u_slice2 and u_slice3 lie on the band's edges, and the buffers
-# that delay those clocks would be legalized into the next channel, 80 um
-# away, which adds that wire to the slice's clock after its delay was
-# measured. A window of rows at each of these pins is therefore left out
-# of the region.
+# The clock pins of u_slice2 and u_slice3 lie on the band's edges, and the
+# buffers that delay those clocks would be legalized into the next
+# channel, 80 um away, which adds that wire to the slice's clock after its
+# delay was measured. A window of rows at each of these pins is therefore
+# left out of the region.
 proc cut_box {boxes window} {
     lassign $window wx0 wy0 wx1 wy1
     set pieces {}
