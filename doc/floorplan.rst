@@ -87,7 +87,9 @@ track steps one site at a time towards its channel, up to four sites, since
 the router would put its vias half outside the pins. The backs now stand
 0.16 to 0.27 um apart. The position after the fourth step is not tested,
 and the pin ends of bin map 0 and bin counter 6 are still 3 nm from an M3
-track, although the route leaves no marker there. The group table stands at
+track, although the route leaves no marker there. The final DEF of release
+1.1 (built by continuous integration on commit ``584a44e``) has both
+macros at the same 3 nm. The group table stands at
 least 14 um from the west edge, so that the rows in front of its pins are
 long enough to carry taps.
 
@@ -442,7 +444,9 @@ cut stay, with M6 and M7 fill around their pads. They stand where the VSS
 strap of M8 at 79.6 um overlaps the south ends of the top's M5 straps above
 ``u_slice5`` by 72 nm. The top's whole sign-off run of commit ``1ce6234``
 checked DRC windows that hold at least 11 of these stacks and found no
-marker in them. The rest may lie outside the checked windows.
+marker in them. The rest may lie outside the checked windows. The final
+DEF of release 1.1 (built by continuous integration on commit ``584a44e``)
+holds the same 22 single-cut stacks, all at y = 80.364 um.
 
 M8 runs nearly twice as often as M9 because each slice takes its current
 from its M5 pin shapes only through these stacks. With M8 every 10 um and

@@ -130,8 +130,18 @@ the west inputs, and +7.0 ps of hold on the west inputs at the fast
 corner. In the top's run with ``--record``, the command's step that sets
 aside survivors that no output can show was stopped again (the synthesis
 it calls was killed), so every survivor counted: 26 of 30 (86.7%),
-against the bar of 85%. The deck of design rules runs on a draw of 10 um
-windows, as in release 1.0; no extra draw was made for release 1.1.
+against the bar of 85%. Run alone in continuous integration on commit
+``584a44e`` (``-j 7``), the same step's synthesis of the whole top took
+367 s and 15.4 GB at its peak and completed, and only survivors 26 and 28
+of the draw ``all`` were left (93.3%). In ``make signoff`` it runs beside
+the top's other checks at ``-j 8``, and in all three runs of ``make
+signoff`` so far it ended on signal 9. Both an out-of-memory kill and the
+command's own time-out send that signal. The logs that would tell them
+apart were not kept, so the cause is not determined, and ``make signoff``
+was not changed. Survivor 28 (entry 70 of slice 0's heavy list lost when a
+bin above it is hit again) still has no run of the top bench that makes
+it. The deck of design rules runs on a draw of 10 um windows, as in
+release 1.0; no extra draw was made for release 1.1.
 
 Hand-over items
 ~~~~~~~~~~~~~~~
