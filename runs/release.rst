@@ -10,7 +10,9 @@ modes. The RTL, the floorplans' outlines and the pins are those of release
 1.0. What changed is the slice's placement of its west and east port
 registers, its port budgets, the top's clock aim at the slices and the
 top's ECO stage (:doc:`flat_timing`, section "Release 1.1"). The commits
-after ``b357c1d`` change only documents, records and ``runs/signoff.csv``.
+after ``b357c1d`` change only documents, records, ``runs/signoff.csv`` and the
+comments of the top's floorplan script, whose floorplan database stays
+equal byte for byte.
 
 The runs were made on a clean clone of ``b357c1d`` with an empty
 ``build/``, on the 15-core machine, in a folder from which the sign-off
