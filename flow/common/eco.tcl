@@ -144,7 +144,13 @@ proc edge_hold_buffers {} {
             if {$output} {
                 set next [$net getFirstOutput]
             } else {
-                set next [lindex [lmap pin $pins {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+                set next ""
+                foreach pin $pins {
+                    if {[$pin isInputSignal]} {
+                        set next $pin
+                        break
+                    }
+                }
             }
             if {$next eq "" || $next eq "NULL"} {
                 break
@@ -204,9 +210,18 @@ proc spare_hold_buffer {name} {
 }
 
 set edge_chains [expr {$has_blocks ? [edge_hold_buffers] : {}}]
-set spare [llength [lmap chain $edge_chains {
-    expr {[llength [lmap name $chain {expr {[spare_hold_buffer $name] ? $name : [continue]}}]] ? 1 : [continue]}
-}]]
+set spare 0
+foreach chain $edge_chains {
+    set buffers 0
+    foreach name $chain {
+        if {[spare_hold_buffer $name]} {
+            incr buffers
+        }
+    }
+    if {$buffers} {
+        incr spare
+    }
+}
 puts "eco: [llength $edge_chains] buffer chains between slice and top pins, $spare with a hold buffer to spare"
 
 # nothing fails
