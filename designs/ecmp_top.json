@@ -71,7 +71,7 @@
       "+test=move_flow",
       "+test=interval",
       "+test=mbist +fault_macro=u_slice4*g_map[1] +fault_bit=9 +fault_value=0 +fault_index=46",
-      "+test=lists",
+      "+test=lists,deep_match",
       "+test=stamp_age"
     ]
   },

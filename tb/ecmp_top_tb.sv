@@ -2340,13 +2340,292 @@ module ecmp_top_tb;
     wait_traffic_drained();
   endtask
 
+  // full lists in all six slices
+  localparam int DEEP_GROUP = 120;
+  localparam int DEEP_BASE = 300;
+  localparam int DEEP_BINS = LIST_DEPTH + 4;
+  localparam int DEEP_SET = 1;
+  localparam int DEEP_BALLAST = 1900;
+  localparam int DEEP_REHITS = 12;
+  localparam int DEEP_SINKERS = 4;
+  localparam int DEEP_DRAIN_LIMIT = 30000;
+  localparam logic [31:0] DEEP_OVER = 32'd10000;
+  localparam logic [31:0] DEEP_UNDER = 32'd1000000;
+
+  ecmp_slice_state deep_slices [PORTS];
+  longint deep_loads [64];
+
+  function automatic int deep_bin(int slice, int index);
+    return DEEP_BASE + DEEP_BINS * slice + index;
+  endfunction
+
+  // a hit of a bin, counted into the model of its slice
+  task automatic send_counted(int port, int group, int bin, int length);
+    lookup_t look;
+    send_bin(port, group, bin, length);
+    model.lookup(make_desc(8'(group), bin_key[bin], 14'(length)), look);
+    void'(deep_slices[port].account(look, look.member, 0, 0));
+  endtask
+
+  // loads of the interval that ends (EWMA 0), then the shadow lists and the over mask of the next one
+  function automatic void deep_interval_end();
+    logic [63:0] over;
+    for (int link = 0; link < 64; link++) begin
+      deep_loads[link] = 0;
+      for (int s = 0; s < PORTS; s++) begin
+        deep_loads[link] += deep_slices[s].link_count(link);
+        deep_slices[s].link_bytes[link] = 0;
+      end
+      if (deep_loads[link] > LINK_MAX)
+        deep_loads[link] = LINK_MAX;
+      over[link] = deep_loads[link] > longint'(DEEP_OVER);
+    end
+    for (int s = 0; s < PORTS; s++) begin
+      deep_slices[s].end_interval();
+      deep_slices[s].set_over(over);
+    end
+  endfunction
+
+  // one interval end at the next tick boundary, and the timer stopped before the tick after it
+  task automatic end_one_interval(int link);
+    int unsigned end_edge;
+    end_edge = next_boundary();
+    if (core_edge >= end_edge - TICK_CYCLES / 2)
+      end_edge += TICK_CYCLES;
+    wait_tick_middle(end_edge - TICK_CYCLES);
+    deep_interval_end();
+    write_okay(REG_CTRL, CTRL_TIMER_EN | CTRL_MOVE_EN);
+    poll_load(link, 32'(deep_loads[link]), 2 * TICK_CYCLES);
+    write_okay(REG_CTRL, CTRL_MOVE_EN);
+    if (core_edge >= end_edge + TICK_CYCLES)
+      fail($sformatf("the timer was stopped %0d cycles after the interval end", core_edge - end_edge));
+  endtask
+
+  // the moves that the drain of the model's shadow lists makes, written into the model's map
+  function automatic void expect_drain(output int moves, output int aborts);
+    longint projected [64];
+    int head [PORTS];
+    int pick;
+    int target;
+    longint sum;
+    heavy_entry_t entry;
+    projected = deep_loads;
+    moves = 0;
+    aborts = 0;
+    for (int p = 0; p < PORTS; p++)
+      head[p] = 0;
+    forever begin
+      pick = -1;
+      for (int p = 0; p < PORTS; p++)
+        if (head[p] < deep_slices[p].shadow_size() &&
+            (pick < 0 || deep_slices[p].shadow_entry(head[p]).weight > deep_slices[pick].shadow_entry(head[pick]).weight))
+          pick = p;
+      if (pick < 0)
+        break;
+      entry = deep_slices[pick].shadow_entry(head[pick]);
+      head[pick]++;
+      if (projected[entry.member] <= longint'(DEEP_OVER))
+        continue;
+      target = -1;
+      for (int link = 0; link < 64; link++)
+        if (linkset_mask[entry.link_set][link] && link != entry.member && projected[link] < longint'(DEEP_UNDER) &&
+            (target < 0 || projected[link] < projected[target]))
+          target = link;
+      if (target < 0)
+        continue;
+      if (model.read_map(entry.bin) != entry.member) begin
+        aborts++;
+        continue;
+      end
+      sum = 0;
+      for (int p = 0; p < PORTS; p++)
+        sum += deep_slices[p].shadow_weight(entry.bin);
+      projected[entry.member] = projected[entry.member] > sum ? projected[entry.member] - sum : 0;
+      projected[target] = projected[target] + sum > LINK_MAX ? LINK_MAX : projected[target] + sum;
+      model.write_map(entry.bin, target);
+      moves++;
+    end
+  endfunction
+
+  // Every slice fills its heavy list with 76 bins of link 0, in random order and with a few bins hit twice.
+  // A BIST run then zeroes the counts within the interval, so hits of the four heaviest entries of each list
+  // sink them to its end past entry 70. All 432 entries drain, each to the link of lowest projected load of
+  // links 2 to 5, and lookups of every bin in every slice must follow the moves of the model's lists.
+  task automatic run_deep_match();
+    logic [31:0] data;
+    logic [31:0] entry;
+    int order [DEEP_BINS];
+    int swap;
+    int index;
+    int bin;
+    int place;
+    int crossed;
+    int sinkers [DEEP_SINKERS];
+    int entries;
+    int moves;
+    int aborts;
+    int unsigned drain_start;
+
+    mbist_en <= 1'b1;
+    power_on();
+    wait_ready();
+    run_bist('0, 1'b0);
+    mbist_en <= 1'b0;
+    core_cycles(4);
+    model.bist_overwrite();
+    for (int s = 0; s < PORTS; s++)
+      deep_slices[s] = new();
+
+    // tables, every bin on link 0 after the march
+    write_okay(REG_OVER, DEEP_OVER);
+    write_okay(REG_UNDER, DEEP_UNDER);
+    write_okay(REG_EWMA, 32'd0);
+    write_okay(REG_GAP, 32'd0);
+    write_okay(REG_TICK_DIV, 32'd0);
+    write_okay(REG_INTERVAL, 32'd1);
+    write_okay(REG_LINKSET + 16'(8 * DEEP_SET), 32'h3C);
+    for (int s = 0; s < PORTS; s++) begin
+      entry = make_group(deep_bin(s, 0), DEEP_BINS, DEEP_SET);
+      write_okay(REG_GROUP + 16'(4 * (DEEP_GROUP + s)), entry);
+      find_keys(DEEP_GROUP + s, entry);
+    end
+    entry = make_group(DEEP_BALLAST, 1, 0);
+    write_okay(REG_GROUP + 16'(4 * (DEEP_GROUP + PORTS)), entry);
+    find_keys(DEEP_GROUP + PORTS, entry);
+    write_okay(REG_CTRL, CTRL_MOVE_EN);
+
+    // link 0 over for the next interval
+    send_counted(0, DEEP_GROUP + PORTS, DEEP_BALLAST, 16383);
+    start_traffic(1'b0);
+    wait_script_sent();
+    wait_traffic_drained();
+    end_one_interval(LINK_BULK);
+
+    // fill
+    for (int s = 0; s < PORTS; s++) begin
+      for (int i = 0; i < DEEP_BINS; i++)
+        order[i] = i;
+      for (int i = DEEP_BINS - 1; i > 0; i--) begin
+        index = random.below(i + 1);
+        swap = order[i];
+        order[i] = order[index];
+        order[index] = swap;
+      end
+      for (int i = 0; i < DEEP_BINS; i++)
+        send_counted(s, DEEP_GROUP + s, deep_bin(s, order[i]), 20 + random.below(2000));
+      for (int i = 0; i < DEEP_REHITS; i++)
+        send_counted(s, DEEP_GROUP + s, deep_bin(s, random.below(DEEP_BINS)), 20 + random.below(500));
+    end
+    start_traffic(1'b0);
+    wait_script_sent();
+    wait_traffic_drained();
+
+    // counts fall to zero, flags and lists stay
+    mbist_en <= 1'b1;
+    core_cycles(4);
+    run_bist('0, 1'b0);
+    mbist_en <= 1'b0;
+    core_cycles(4);
+    model.bist_overwrite();
+    for (int s = 0; s < PORTS; s++) begin
+      deep_slices[s].bist_overwrite();
+      write_okay(REG_GROUP + 16'(4 * (DEEP_GROUP + s)), make_group(deep_bin(s, 0), DEEP_BINS, DEEP_SET));
+    end
+
+    // the heaviest entries sink to the end
+    for (int s = 0; s < PORTS; s++) begin
+      if (deep_slices[s].live_size() != LIST_DEPTH)
+        fail($sformatf("slice %0d: the model's list holds %0d entries, not a full list", s, deep_slices[s].live_size()));
+      for (int k = 0; k < DEEP_SINKERS; k++)
+        sinkers[k] = deep_slices[s].live_entry(k).bin;
+      crossed = 0;
+      for (int k = 0; k < DEEP_SINKERS; k++) begin
+        place = deep_slices[s].live.find(sinkers[k]);
+        send_counted(s, DEEP_GROUP + s, sinkers[k], DEEP_SINKERS - k);
+        if (place < 70 && deep_slices[s].live.find(sinkers[k]) >= 70)
+          crossed++;
+      end
+      if (crossed == 0)
+        fail($sformatf("slice %0d: no hit moved an entry past entry 70 of the list", s));
+    end
+    start_traffic(1'b0);
+    wait_script_sent();
+    wait_traffic_drained();
+
+    // copy to the shadow lists and drain
+    end_one_interval(LINK_BULK);
+    drain_start = core_edge;
+    do begin
+      core_cycles(200);
+      read_okay(REG_STATUS, data);
+    end while (data[3] && core_edge < drain_start + DEEP_DRAIN_LIMIT);
+    if (data[3])
+      fail("the drain of the lists never ended");
+    note($sformatf("drain ended within %0d cycles of the load update", core_edge - drain_start));
+
+    entries = 0;
+    for (int s = 0; s < PORTS; s++)
+      entries += deep_slices[s].shadow_size();
+    expect_drain(moves, aborts);
+    if (moves != entries)
+      fail($sformatf("the model moves %0d of the %0d listed bins, the run needs all of them to move", moves, entries));
+    read_okay(REG_MOVES, data);
+    note($sformatf("MOVES %0d", data));
+    if (data != 32'(moves))
+      fail($sformatf("MOVES %0d, expected %0d", data, moves));
+    read_expect(REG_ABORTS, 32'(aborts), 32'hFFFF_FFFF);
+    read_expect(REG_LOAD + 16'(4 * LINK_BULK), 32'(deep_loads[LINK_BULK]), 32'hFFFF_FFFF);
+    for (int link = 2; link < 6; link++)
+      read_expect(REG_LOAD + 16'(4 * link), 32'h0, 32'hFFFF_FFFF);
+
+    // every port looks up every bin
+    for (int p = 0; p < PORTS; p++)
+      for (int s = 0; s < PORTS; s++)
+        for (int i = 0; i < DEEP_BINS; i++)
+          send_bin(p, DEEP_GROUP + s, deep_bin(s, i), 1 + i % 7);
+    start_traffic(1'b0);
+    wait_script_sent();
+    wait_traffic_drained();
+    note($sformatf("%0d results checked", results_total));
+  endtask
+
   // run selection
-  initial begin
-    string test;
-    int seed;
+  string run_list [$];
+  int unsigned run_start_edge = 0;
+
+  function automatic void split_run_list(string list);
+    int start;
+    run_list.delete();
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        run_list.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // bench state and seed at the start of every run
+  task automatic start_run(string name, int seed);
+    run_name = name;
+    run_start_edge = core_edge;
+    mbist_en <= 1'b0;
+    other_slave_waits = 1'b0;
+    window_open = 1'b0;
+    exact_members = 1'b1;
+    min_idle_cycles = 0;
+    member_switches = 0;
+    moved_results = 0;
+    moved_bin.delete();
+    moved_member.delete();
+    results_total = 0;
+    dropped_total = 0;
+    sent_total = 0;
+    max_latency = 0;
+    count_from_edge = 0;
+    count_to_edge = 0;
+    pool_group.delete();
+    pool_key.delete();
     model = new();
-    if (!crc32_self_test())
-      fail("the reference CRC-32 misses the vectors of the interface specification");
     for (int b = 0; b < 2048; b++) begin
       bin_last_member[b] = -1;
       bin_last_edge[b] = 0;
@@ -2355,8 +2634,6 @@ module ecmp_top_tb;
       linkset_mask[s] = '0;
     for (int link = 0; link < 64; link++)
       link_bytes[link] = 0;
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
     random = new(32'h2545F491 ^ (32'(seed) * 32'h9E3779B9));
     for (int p = 0; p < PORTS; p++) begin
       traffic_on[p] = 1'b0;
@@ -2376,32 +2653,50 @@ module ecmp_top_tb;
       script_head[p] = 0;
       script_count[p] = 0;
     end
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    run_name = test;
-    case (test)
-      "workload": run_workload();
-      "mbist": run_mbist_fault();
-      "regs": run_regs();
-      "reset_core": run_reset_core();
-      "reset_fabric": run_reset_fabric();
-      "reset_traffic": run_reset_traffic();
-      "move": run_move();
-      "move_flow": run_move_flow();
-      "interval": run_interval();
-      "lists": run_lists();
-      "stamp_age": run_stamp_age();
-      default: fail($sformatf("unknown run %s", test));
-    endcase
+  endtask
+
+  // +test= takes one run or a comma-separated list, run in order from a power-on reset each
+  initial begin
+    string tests;
+    int seed;
+    if (!crc32_self_test())
+      fail("the reference CRC-32 misses the vectors of the interface specification");
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
+    split_run_list(tests);
+    foreach (run_list[i]) begin
+      start_run(run_list[i], seed);
+      case (run_list[i])
+        "workload": run_workload();
+        "mbist": run_mbist_fault();
+        "regs": run_regs();
+        "reset_core": run_reset_core();
+        "reset_fabric": run_reset_fabric();
+        "reset_traffic": run_reset_traffic();
+        "move": run_move();
+        "move_flow": run_move_flow();
+        "interval": run_interval();
+        "lists": run_lists();
+        "stamp_age": run_stamp_age();
+        "deep_match": run_deep_match();
+        default: fail($sformatf("unknown run %s", run_list[i]));
+      endcase
+      if (error_count > 0)
+        break;
+    end
     finish_run();
   end
 
-  // watchdog
+  // watchdog, counted from the start of each run
   initial begin
     int limit;
     limit = 120000;
     void'($value$plusargs("watchdog=%d", limit));
-    repeat (limit) @(core_tick);
+    do
+      @(core_tick);
+    while (core_edge - run_start_edge < limit);
     fail($sformatf("watchdog: run still going after %0d core cycles", limit));
     finish_run();
   end
