@@ -32,15 +32,22 @@ signoff/<level>.toml --only mutants -j 4``.
        lists, summed and carried counts, a link's exact load;
        ``test=stamp_age``: a move 88 ticks after a hit with GAP 127 after
        tick 128 must abort, one 130 ticks after must commit
+   * - top
+     - 28 of 30 (93.3%), control 15 of 20 (75%)
+     - 29 of 30 (96.7%), control 15 of 20 (75%), with 26 the only
+       survivor of the draw ``all``
+     - ``test=deep_match``, run after ``test=lists`` in one simulation:
+       six full lists whose four heaviest entries sink past entry 70
+       after BIST zeroes the counts within the interval, a drain of all
+       432 entries, and a lookup of every bin in every slice
 
 Survivors left, with the reason no port-level test shows them:
 
 - slice 10, 18 and 25 enable macro reads whose data nothing uses;
 - top 0 keeps a flag bank's clock gate open, and the bank reloads its own
   value; 21, 26 and control 104 change values that nothing reads in those
-  cycles; 28 needs a count that falls within an interval, which no run of
-  the top bench makes; control 92 needs a list whose valid bits are not
-  packed and 94 a branch that such lists alone reach; in control 98 the
+  cycles; control 92 and 94 change only the next valid bits, and only
+  where a packed list gives the same value; in control 98 the
   top's reset order hides the change, and in control 108 the first
   interval end clears the kept flags before any count is weighed.
 
@@ -48,5 +55,9 @@ In the -j 4 runs the command's step that sets aside equivalent survivors
 was stopped by the memory of other runs on the machine, so every survivor
 was counted; in the -j 8 run on commit ``a7daab3`` it ran, and survivors 0
 and 21 no longer counted. There control 110 (a link counter's dump slot
-held off) survived too. The slice's whole sign-off run (:doc:`slice_signoff`) still
+held off) survived too. The last row comes from ``signoff run
+signoff/ecmp_top.toml --only lock,design,bench,coverage,mutants -j 4``,
+in which the step ran, 0, 21 and control 98 were proved equivalent, and
+control 110 survived again.
+The slice's whole sign-off run (:doc:`slice_signoff`) still
 shows 24 of 30, from before the slice bench was strengthened.
