@@ -40,7 +40,7 @@ build/$(1)/$(2)/inputs.sha256: STAGE_INPUTS = $(call layout_source,$(1),$(2)) $(
 build/$(1)/$(2)/inputs.sha256: STAGE_SETTINGS = threads=$(call stage_threads,$(1),$(2))
 build/$(1)/$(2)/$(1).odb: build/$(1)/$(2)/inputs.sha256
 	LEVEL=$(1) $(call pnr,$(call stage_threads,$(1),$(2))) $(call layout_script,$(1),$(2)) >$$(@D)/$(2).log 2>&1 || { tail -n 20 $$(@D)/$(2).log; exit 1; }
-	@grep -h '^floorplan:\|^cts:\|^route:\|^eco:\|^final:\|^scan:\|^wns\|^tns\|^hold\|^cells\|^region' $$(@D)/$(2).log || true
+	@grep -h '^floorplan:\|^pdn:\|^cts:\|^route:\|^eco:\|^final:\|^scan:\|^wns\|^tns\|^hold\|^cells\|^region' $$(@D)/$(2).log || true
 build/$(1)/$(2)/$(1).def: build/$(1)/$(2)/$(1).odb
 	@test -f $$@
 endef

@@ -24,6 +24,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts "final: $unplaced cells unplaced, $unpowered supply pins open"
+if {[report_single_cut_vias final]} {
+    error "supply vias with a single cut in the final layout"
+}
 if {$unplaced || $unpowered} {
     error "cells unplaced or supply pins open"
 }

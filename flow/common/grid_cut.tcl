@@ -114,3 +114,56 @@ proc finish_cut_straps {} {
         check_power_grid -net $net
     }
 }
+
+# grazing stacks after routing
+# Each via with a single cut goes, with every via and small pad of the
+# same supply whose centre lies inside it, which is the rest of its stack.
+# Every rail and macro pin keeps full stacks on other straps.
+proc remove_grazing_stacks {pad_layers} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach net {VDD VSS} {
+        set stubs {}
+        set shapes {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia]} {
+                    if {[[$shape getTechLayer] getName] in $pad_layers && [$shape getDX] < 1000 && [$shape getDY] < 1000} {
+                        lappend shapes $shape
+                    }
+                    continue
+                }
+                lappend shapes $shape
+                set via [$shape getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getTechVia]
+                }
+                set cuts 0
+                foreach box [$via getBoxes] {
+                    if {[[$box getTechLayer] getType] eq "CUT"} {
+                        incr cuts
+                    }
+                }
+                if {$cuts == 1} {
+                    lappend stubs [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+        foreach shape $shapes {
+            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            foreach stub $stubs {
+                lassign $stub x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    odb::dbSBox_destroy $shape
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+    puts "route: $removed shapes of grazing stacks removed"
+    if {[report_single_cut_vias route]} {
+        error "supply vias with a single cut are left"
+    }
+}

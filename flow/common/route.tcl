@@ -129,6 +129,7 @@ if {$routed_wns < 0 || $routed_hold < 0 || $has_blocks} {
 if {[info exists inner_strap_offsets]} {
     source [file dirname [info script]]/grid_cut.tcl
     finish_cut_straps
+    remove_grazing_stacks {M3 M4}
 }
 save_stage route
 

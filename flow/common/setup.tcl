@@ -198,3 +198,42 @@ proc join_path {group net direction} {
     }
     return $joined
 }
+
+# supply vias with a single cut
+# A via of the grid with one cut carries a strap's current through one
+# cut and is left only where a strap grazes another one's end. The grid
+# stage and the final stage log the count, and stop on any.
+proc single_cut_supply_vias {} {
+    set block [ord::get_db_block]
+    set single {}
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia]} {
+                    continue
+                }
+                set via [$shape getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getTechVia]
+                }
+                set cuts 0
+                foreach box [$via getBoxes] {
+                    if {[[$box getTechLayer] getType] eq "CUT"} {
+                        incr cuts
+                    }
+                }
+                if {$cuts == 1} {
+                    dict incr single [$via getName]
+                }
+            }
+        }
+    }
+    return $single
+}
+
+proc report_single_cut_vias {stage} {
+    set single [single_cut_supply_vias]
+    set total [tcl::mathop::+ 0 {*}[dict values $single]]
+    puts "$stage: $total supply vias with a single cut[expr {$total ? " ([join $single {, }])" : ""}]"
+    return $total
+}

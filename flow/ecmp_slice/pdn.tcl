@@ -95,6 +95,12 @@ if {$trimmed == 0} {
     error "no inner strap found in the pin band"
 }
 
+# grazing stacks
+# A strap that only grazes a rail's end or the edge of a macro's supply
+# pin gets a stack with single-cut vias. The route stage takes them out
+# once the routes are in, as it does the stacks under the cut straps.
+report_single_cut_vias pdn
+
 # Every macro must be reached by both supplies.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

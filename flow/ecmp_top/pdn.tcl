@@ -50,7 +50,9 @@ foreach keepout $keepouts {
 # Where an M8 strap only grazes the end of an M5 strap, the stack gets
 # fewer rows than the overlap's full five, and its M7 pad no longer
 # encloses the V7 cuts on two opposite sides (V7.M7.EN.1). Such stacks
-# are taken out; the strap keeps its full stacks elsewhere.
+# are taken out; the strap keeps its full stacks elsewhere. A graze of
+# less than one row gets the kit's own single-cut VIA56, whose name
+# carries no row count.
 set short_stacks 0
 foreach net {VDD VSS} {
     set stubs {}
@@ -71,7 +73,13 @@ foreach net {VDD VSS} {
                 continue
             }
             lappend vias $shape
-            if {[regexp {^VIA56_([0-9]+)_} [$via getName] -> rows] && $rows < 5} {
+            set rows 5
+            if {[$via getName] eq "VIA56"} {
+                set rows 1
+            } else {
+                regexp {^VIA56_([0-9]+)_} [$via getName] -> rows
+            }
+            if {$rows < 5} {
                 lappend stubs [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
         }
@@ -90,4 +98,7 @@ foreach net {VDD VSS} {
     }
 }
 puts "pdn: $short_stacks shapes of short stacks removed"
+if {[report_single_cut_vias pdn]} {
+    error "the grid has supply vias with a single cut"
+}
 save_stage pdn
