@@ -8,6 +8,26 @@ levels=${SIGNOFF_LEVELS-ecmp_slice ecmp_top}
 checks=${SIGNOFF_CHECKS-scan-sim-slice scan-sim-top reset-check-slice reset-check-top flat-timing check-floorplan}
 verdicts=()
 
+# memory and kernel log
+# A step killed with signal 9 can have met the kernel's out-of-memory
+# killer or a time-out. The machine's memory is sampled every 10 s while
+# the runs go, and the kernel's kill messages are kept for each level.
+memory_log=$log_dir/memory.log
+echo "time used_mb available_mb largest_process largest_rss_mb" >"$memory_log"
+(
+  while true; do
+    read -r used available < <(free -m | awk '/^Mem:/ {print $3, $7}')
+    read -r rss name < <(ps -eo rss=,comm= --sort=-rss | head -n 1)
+    echo "$(date -u +%H:%M:%S) $used $available $name $((rss / 1024))" >>"$memory_log"
+    sleep 10
+  done
+) &
+sampler=$!
+trap 'kill $sampler 2>/dev/null' EXIT
+kernel_kills() {
+  dmesg 2>&1 | grep -i -E 'out of memory|oom-kill|killed process' || echo "no out-of-memory kill in the kernel log"
+}
+
 # whole sign-off runs, one level at a time
 # SIGNOFF_ARGS passes options to every run, such as --only for a short trial.
 for level in $levels; do
@@ -16,6 +36,8 @@ for level in $levels; do
   signoff run "signoff/$level.toml" --out "$out" ${SIGNOFF_ARGS:-} >"$log_dir/$level.log" 2>&1
   status=$?
   tail -n 5 "$log_dir/$level.log"
+  kernel_kills >"$log_dir/$level.kernel.log"
+  echo "peak memory so far: $(awk 'NR > 1 && $2 > peak {peak = $2} END {print peak + 0}' "$memory_log") MB used"
   verdict=$(grep -Eo '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log_dir/$level.log" | tail -n 1)
   if [ -z "$verdict" ]; then
     verdict="SIGNOFF ERROR (no verdict line, exit $status)"
