@@ -328,6 +328,52 @@ proc check_layers {level block settings} {
     item $level routing [expr {[llength $high] == 0}] "[llength $high] pins or wires above $top"
 }
 
+# The outer end of every signal pin of a macro must lie at least 12 nm
+# from each vertical M3 and M5 track of the block, or the router's via on
+# that track stands half outside the pin. Tracks are read from the DEF.
+proc vertical_tracks {block layer} {
+    set grid [$block findTrackGrid [[[$block getDb] getTech] findLayer $layer]]
+    if {$grid eq "NULL" || [$grid getNumGridPatternsX] == 0} {
+        error "no vertical $layer tracks in the DEF"
+    }
+    lassign [$grid getGridPatternX 0] origin count step
+    return [list $origin $step]
+}
+
+proc check_pin_ends {level block macro} {
+    set dbu [$block getDbUnitsPerMicron]
+    set west [expr {[$macro getOrient] in {R0 MX}}]
+    set ends {}
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        lappend ends [expr {$west ? [$box xMin] : [$box xMax]}]
+    }
+    if {[llength $ends] == 0} {
+        error "[$macro getName] has no signal pins"
+    }
+    set ends [lsort -integer -unique $ends]
+    set worst ""
+    foreach layer {M3 M5} {
+        lassign [vertical_tracks $block $layer] origin step
+        foreach end $ends {
+            set gap [expr {($end - $origin) % $step}]
+            set gap [expr {min($gap, $step - $gap)}]
+            if {$worst eq "" || $gap < [lindex $worst 0]} {
+                set worst [list $gap $layer]
+            }
+        }
+    }
+    lassign $worst gap layer
+    set limit [expr {round(0.012 * $dbu)}]
+    item $level pin-ends [expr {$gap >= $limit}] \
+        [format "%s: %d pin ends at x = %s, nearest track %.3f um away on %s (0.012 um at least)" \
+            [$macro getName] [llength $ends] [join [lmap end $ends {format %.3f [microns $block $end]}] ", "] \
+            [microns $block $gap] $layer]
+}
+
 proc read_settings {level} {
     set interp [interp create -safe]
     set builtin [$interp eval info vars]
@@ -401,6 +447,7 @@ check $level floorplan {
         set faces_die [expr {![inside $strip $die_box]}]
         item $level keep-out [expr {$blocked == 0 && !$faces_die}] \
             "[$macro getName] [$macro getOrient]: $blocked rows in the 2 um strip at its pins[expr {$faces_die ? ", pins face the die edge" : ""}]"
+        check_pin_ends $level $block $macro
         foreach other $macros {
             if {$other ne $macro && [overlap [box $other] [box $macro]]} {
                 item $level macros 0 "[$macro getName] overlaps [$other getName]"

@@ -201,13 +201,17 @@ foreach item $macro_row offset $offsets {
     lassign $offset left macro_width macro_height
     set x [expr {$row_start + $left}]
     set step [expr {$orient eq "MY" ? $site_width : -$site_width}]
-    for {set tries 0} {$tries < 4} {incr tries} {
-        set edge [expr {$orient eq "MY" ? $x + $macro_width : $x}]
-        if {![near_track $edge]} {
-            break
+    # Every position is tested, the last one too; a macro that finds no
+    # position clear of the tracks within max_macro_steps stops the stage.
+    set steps 0
+    while {[near_track [expr {$orient eq "MY" ? $x + $macro_width : $x}]]} {
+        if {$steps == $max_macro_steps} {
+            error "[$inst getName]: pin ends within 12 nm of an M3 or M5 track after $steps steps"
         }
         set x [expr {$x + $step}]
+        incr steps
     }
+    puts [format "floorplan: %s %s stepped %d sites towards its channel" [$inst getName] $orient $steps]
     set y [expr {$core_top - $macro_height}]
     place_macro -macro_name [$inst getName] -location "$x $y" -orientation $orient -exact
     $inst setPlacementStatus FIRM

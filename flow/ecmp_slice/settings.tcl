@@ -11,6 +11,9 @@ set max_layer M5
 set pin_keepout 3.0
 set macro_halo_y 4.32
 set channel 18.36
+# A macro steps at most this many sites towards its channel to bring its
+# pin ends clear of the M3 and M5 tracks.
+set max_macro_steps 8
 set channel_density 45
 set mouth_height 8.64
 set mouth_density 45
