@@ -22,7 +22,38 @@ improve_placement
 estimate_parasitics -placement
 set before [expr {[sta::worst_slack_cmd max] * 1e12}]
 set before_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+
+# scan enable tree
+# Where the settings ask, setup repair leaves the nets of the scan_en tree
+# alone: their paths have nanoseconds to spare, and at the top the repair
+# had grown the tree 3.6 times in cells and wire for nothing.
+set held_nets {}
+if {[info exists hold_scan_enable_tree] && $hold_scan_enable_tree} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        lappend held_nets [$net getName]
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {![$pin isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    set_dont_touch [get_nets $held_nets]
+    puts "place: [llength $held_nets] nets of the scan_en tree held during setup repair"
+}
 repair_timing -setup
+if {[llength $held_nets]} {
+    unset_dont_touch [get_nets $held_nets]
+}
 
 # Repair can take out a buffer that stood at an input before the ports
 # were buffered, which leaves the input on logic. Such inputs get their

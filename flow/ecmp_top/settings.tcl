@@ -55,6 +55,10 @@ set chain_end_excludes {*u_sync*.meta*}
 # placement
 set port_buffer BUFx4_ASAP7_75t_R
 set place_density 0.65
+# Setup repair grew the scan_en tree from 697 to 2,482 buffers and 121 mm
+# of wire in release 1.1, on paths with about 7 ns of slack, and crowded
+# the port buffers out of the edge channels.
+set hold_scan_enable_tree 1
 
 # clock tree and repair
 # The tree counts each slice's insertion delay from its timing view, so
