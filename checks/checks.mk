@@ -6,10 +6,10 @@ longest_chain = $$(awk '{ if ($$6 > n) n = $$6 } END { print n + 0 }' $(1))
 .PHONY: checks checks-bad scan-sim-slice scan-sim-top reset-check-slice reset-check-top \
     flat-timing flat-timing-estimate scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad \
     route-gate-slice route-gate-top route-gate-bad level-paths added-cells views-driver-bad mbist-status-bad \
-    bist-runs bist-runs-bad pin-budgets pin-budgets-bad clock-table clock-table-bad
+    bist-runs bist-runs-bad pin-budgets pin-budgets-bad clock-table clock-table-bad clock-paths check-floorplan-bad
 checks: scan-sim-slice scan-sim-top reset-check-slice reset-check-top flat-timing
 checks-bad: scan-sim-bad reset-check-bad flat-timing-bad flat-limits-bad route-gate-bad views-driver-bad mbist-status-bad \
-    bist-runs-bad pin-budgets-bad clock-table-bad
+    bist-runs-bad pin-budgets-bad clock-table-bad check-floorplan-bad
 
 # cell models
 $(CELL_MODELS)/models.f: checks/cell_models.sh
@@ -284,11 +284,14 @@ level-paths:
 	@cat $(LEVEL_PATHS)/table.txt
 
 # cells that the layout added to the slice, and the clock arrivals at the
-# ends of its hold buffer chains. Figures only, no verdict.
+# ends of its hold buffer chains, then the top's cells by kind and stage
+# with their area and its routed wire by kind of net. Figures only, no
+# verdict.
 ADDED_CELLS = build/ecmp_slice/added_cells
+TOP_ADDED_CELLS = build/ecmp_top/added_cells
 
 added-cells:
-	@mkdir -p $(ADDED_CELLS)
+	@mkdir -p $(ADDED_CELLS) $(TOP_ADDED_CELLS)
 	scripts/added_cells.py build ecmp_slice $(ADDED_CELLS)/chains.txt >$(ADDED_CELLS)/cells.txt || { cat $(ADDED_CELLS)/cells.txt; exit 1; }
 	@cat $(ADDED_CELLS)/cells.txt
 	for corner in fast slow; do \
@@ -296,6 +299,8 @@ added-cells:
 	        >$(ADDED_CELLS)/clocks_$$corner.log 2>&1 || { tail -n 20 $(ADDED_CELLS)/clocks_$$corner.log; exit 1; }; \
 	done
 	@grep -h '^corner \|^macro \|^register \|^macro input ' $(ADDED_CELLS)/clocks_fast.log $(ADDED_CELLS)/clocks_slow.log
+	scripts/added_cells.py build ecmp_top >$(TOP_ADDED_CELLS)/cells.txt || { cat $(TOP_ADDED_CELLS)/cells.txt; exit 1; }
+	@cat $(TOP_ADDED_CELLS)/cells.txt
 
 # The view script run with the port driver left in the constraints must
 # stop before it writes anything.
@@ -398,3 +403,40 @@ clock-table-bad:
 	@grep -q "^FAIL .*/unread/flat_slow.txt: cannot read 'register u_slice2 west .* -:- [0-9]*'$$" $(CLOCK_TABLE_BAD)/unread/table.txt
 	@grep -q '^FAIL .*/no_fast/flat_fast.txt: missing$$' $(CLOCK_TABLE_BAD)/no_fast/table.txt
 	@echo "clock-table-bad: the cut east registers stopped the run, and the table refused the broken figures"
+
+# the top's clock path from its port to each slice's clock pin, buffer by
+# buffer, at the slow and the fast corner, with the buffers of its trees
+# and the mean arrival of its own registers. The final stage reads the
+# parasitics that the view session extracted, an earlier one estimates
+# them. Figures only, no verdict.
+CLOCK_PATHS = build/clock_paths
+CLOCK_PATHS_STAGE ?= final
+clock_paths_spef = $(if $(filter final,$(1)),build/ecmp_top/abstract/ecmp_top_slow.spef)
+
+clock-paths:
+	@test -f build/ecmp_top/$(CLOCK_PATHS_STAGE)/ecmp_top.odb || { echo "missing build/ecmp_top/$(CLOCK_PATHS_STAGE)/ecmp_top.odb"; exit 1; }
+	@mkdir -p $(CLOCK_PATHS)
+	LEVEL=ecmp_top STAGE=$(CLOCK_PATHS_STAGE) SPEF=$(call clock_paths_spef,$(CLOCK_PATHS_STAGE)) OUT=$(CLOCK_PATHS)/$(CLOCK_PATHS_STAGE).txt \
+	    $(CHECK_TIMEOUT) $(PNR) checks/clock_paths.tcl >$(CLOCK_PATHS)/$(CLOCK_PATHS_STAGE).log 2>&1 \
+	    || { tail -n 20 $(CLOCK_PATHS)/$(CLOCK_PATHS_STAGE).log; exit 1; }
+	@grep -v '^wire ' $(CLOCK_PATHS)/$(CLOCK_PATHS_STAGE).txt
+
+# The slice's placed DEF with bin map 0 moved 3 nm west, onto the M3
+# track that the floorplan keeps clear, must fail the pin-end item.
+CHECK_FLOORPLAN_BAD = build/checks/check_floorplan_bad
+
+check-floorplan-bad:
+	@for file in build/ecmp_slice/scan/ecmp_slice.def build/ecmp_slice/place/ecmp_slice.def build/ecmp_top/place/ecmp_top.def; do \
+	    test -f $$file || { echo "missing $$file, run make check-floorplan first"; exit 1; }; \
+	done
+	rm -rf $(CHECK_FLOORPLAN_BAD) && mkdir -p $(CHECK_FLOORPLAN_BAD)/ecmp_slice/place $(CHECK_FLOORPLAN_BAD)/ecmp_top/place \
+	    $(CHECK_FLOORPLAN_BAD)/ecmp_slice/abstract $(CHECK_FLOORPLAN_BAD)/ecmp_slice/scan
+	ln -s $(abspath build/ecmp_slice/scan/ecmp_slice.def) $(CHECK_FLOORPLAN_BAD)/ecmp_slice/scan/
+	tests/cases/slice_macro_off_track.py build/ecmp_slice/place/ecmp_slice.def $(CHECK_FLOORPLAN_BAD)/ecmp_slice/place/ecmp_slice.def
+	ln -s $(abspath build/ecmp_top/place/ecmp_top.def) $(CHECK_FLOORPLAN_BAD)/ecmp_top/place/
+	ln -s $(abspath build/ecmp_slice/abstract/ecmp_slice.lef) $(CHECK_FLOORPLAN_BAD)/ecmp_slice/abstract/
+	! CHECK_BUILD=$(CHECK_FLOORPLAN_BAD) $(VIEWER) flow/check_floorplan.tcl >$(CHECK_FLOORPLAN_BAD)/check.log 2>&1
+	@grep -h '^FAIL' $(CHECK_FLOORPLAN_BAD)/check.log
+	@test $$(grep -c '^FAIL' $(CHECK_FLOORPLAN_BAD)/check.log) -eq 1
+	@grep -q '^FAIL ecmp_slice pin-ends  *g_map.*0.*u_collar.u_rf.u_macro: .* 0.000 um away on M3' $(CHECK_FLOORPLAN_BAD)/check.log
+	@echo "check-floorplan-bad: the macro off its track failed the pin-end item, and only that"

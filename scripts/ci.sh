@@ -52,7 +52,7 @@ done
 for level in ecmp_slice ecmp_top; do
   step "$level-early" signoff_step "$level-early" signoff/$level.toml --early build/$level/place/$level.def &
 done
-for check in check-floorplan equiv-final-slice equiv-final-top scan-sim-slice scan-sim-top \
+for check in check-floorplan check-floorplan-bad equiv-final-slice equiv-final-top scan-sim-slice scan-sim-top \
     reset-check-slice reset-check-top flat-timing route-gate-bad; do
   step "$check" make "$check"
 done
