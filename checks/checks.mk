@@ -311,27 +311,29 @@ views-driver-bad:
 	@grep -h 'would be written with' build/checks/views_driver_bad.log
 	@echo "views-driver-bad: the port drivers were refused"
 
-# worst slack of each slice pin group in func mode, in the slice alone, in
-# the top on the slices' views and flat. Figures only, no verdict.
+# worst slack of each slice pin group in func mode, in the slice alone as
+# sign-off's timer reads it, in the top on the slices' views and flat.
+# Figures only, no verdict.
 PIN_BUDGETS = build/pin_budgets
 PIN_BUDGET_THREADS = 2
+SLICE_TIMER = openroad -threads $(PIN_BUDGET_THREADS) -no_init -no_splash -exit
+pin_budget_tool = $(if $(filter slice,$(1)),$(SLICE_TIMER),$(call pnr,$(PIN_BUDGET_THREADS)))
 pin_budget_run = SIGNOFF_MODE=func BUDGET_VIEW=$(1) CORNER=$(2) IN_DIR=build/flat/inputs OUT=$(PIN_BUDGETS)/$(3).txt \
-    $(CHECK_TIMEOUT) $(call pnr,$(PIN_BUDGET_THREADS)) checks/pin_budgets.tcl >$(PIN_BUDGETS)/$(3).log 2>&1 \
+    $(CHECK_TIMEOUT) $(call pin_budget_tool,$(1)) checks/pin_budgets.tcl >$(PIN_BUDGETS)/$(3).log 2>&1 \
     || { tail -n 20 $(PIN_BUDGETS)/$(3).log; exit 1; }
 
 pin-budgets:
 	@for file in ecmp_slice.v ecmp_slice.spef ecmp_top.v ecmp_top.spef; do \
 	    test -f build/flat/inputs/$$file || { echo "missing build/flat/inputs/$$file, run make flat-timing first"; exit 1; }; \
 	done
-	@for level in ecmp_slice ecmp_top; do \
-	    test -f build/$$level/final/$$level.odb || { echo "missing build/$$level/final/$$level.odb"; exit 1; }; \
+	@for file in ecmp_slice/final/ecmp_slice.def ecmp_top/final/ecmp_top.odb; do \
+	    test -f build/$$file || { echo "missing build/$$file"; exit 1; }; \
 	done
 	rm -rf $(PIN_BUDGETS) && mkdir -p $(PIN_BUDGETS)
-	for view in slice top; do \
-	    for corner in slow fast; do \
-	        $(call pin_budget_run,$$view,$$corner,$${view}_$$corner); \
-	    done; \
-	done
+	$(call pin_budget_run,slice,slow,slice_slow)
+	$(call pin_budget_run,slice,fast,slice_fast)
+	$(call pin_budget_run,top,slow,top_slow)
+	$(call pin_budget_run,top,fast,top_fast)
 	$(call pin_budget_run,flat,slow,flat)
 	checks/budget_table.py $(PIN_BUDGETS) >$(PIN_BUDGETS)/table.txt || { cat $(PIN_BUDGETS)/table.txt; exit 1; }
 	@cat $(PIN_BUDGETS)/table.txt
@@ -342,7 +344,7 @@ PIN_BUDGETS_BAD = build/checks/pin_budgets_bad
 pin-budgets-bad:
 	rm -rf $(PIN_BUDGETS_BAD) && mkdir -p $(PIN_BUDGETS_BAD)
 	! BUDGET_GROUPS='west west_* lnk lnk_*' SIGNOFF_MODE=func BUDGET_VIEW=slice CORNER=slow IN_DIR=build/flat/inputs \
-	    OUT=$(PIN_BUDGETS_BAD)/slice_slow.txt $(CHECK_TIMEOUT) $(call pnr,$(PIN_BUDGET_THREADS)) checks/pin_budgets.tcl \
+	    OUT=$(PIN_BUDGETS_BAD)/slice_slow.txt $(CHECK_TIMEOUT) $(call pin_budget_tool,slice) checks/pin_budgets.tcl \
 	    >$(PIN_BUDGETS_BAD)/slice_slow.log 2>&1
 	@grep -h 'matches no pin' $(PIN_BUDGETS_BAD)/slice_slow.log
 	@grep -q 'group lnk (lnk_\*) matches no pin in the slice view' $(PIN_BUDGETS_BAD)/slice_slow.log

@@ -27,7 +27,7 @@ if {[info exists ::env(BUDGET_GROUPS)]} {
 }
 
 # design of the view
-# slice: the slice's final database with its extraction, one corner.
+# slice: the slice's final DEF with its extraction, one corner.
 # top: the top's final database on the slices' timing views, one corner.
 # flat: both final netlists with their extraction, both corners.
 foreach level {ecmp_slice ecmp_top} {
@@ -36,12 +36,26 @@ foreach level {ecmp_slice ecmp_top} {
     }
 }
 switch $view {
-    slice - top {
-        set ::env(LEVEL) ecmp_$view
+    slice {
+        # The slice alone runs in sign-off's timer, which reads an output
+        # delay's reference pin on the data's side (late for setup, early for
+        # hold). The layout tool takes the other side with pessimism credit,
+        # which put the outputs about 30 ps below sign-off.
+        set ::env(LEVEL) ecmp_slice
+        set ::clock_tree_built 1
+        source flow/common/setup.tcl
+        read_def $build_dir/final/ecmp_slice.def
+        read_spef $in_dir/ecmp_slice.spef
+        read_timing_constraints
+        # a load set after the extraction is timed only once it is read again
+        read_spef $in_dir/ecmp_slice.spef
+    }
+    top {
+        set ::env(LEVEL) ecmp_top
         set ::clock_tree_built 1
         source flow/common/setup.tcl
         read_stage final
-        read_spef $in_dir/ecmp_$view.spef
+        read_spef $in_dir/ecmp_top.spef
         # port delays count from the mean register arrival, which needs the wires
         read_timing_constraints
     }
@@ -189,10 +203,13 @@ foreach corner_name $corners {
             }
             puts $out [list $view $corner_name $check $group $direction {*}$result]
             if {$view eq "slice" && $group ne "clock"} {
+                set buses {}
+                foreach pin $pins {
+                    dict lappend buses [regsub {\[[0-9]+\]$} [get_full_name $pin] {}] $pin
+                }
                 set untimed {}
-                foreach name [lsort -unique [lmap pin $pins {regsub {\[[0-9]+\]$} [get_full_name $pin] {}}]] {
-                    set bits [get_ports -quiet -filter "direction == $direction" [list $name $name\[*\]]]
-                    if {[lindex [worst $bits $direction $side $corner_name] 0] eq "none"} {
+                foreach name [lsort [dict keys $buses]] {
+                    if {[lindex [worst [dict get $buses $name] $direction $side $corner_name] 0] eq "none"} {
                         lappend untimed $name
                     }
                 }
