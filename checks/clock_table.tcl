@@ -154,30 +154,37 @@ proc inside {slice pins} {
     return $found
 }
 
-# West registers take the port at D through buffers and inverters alone.
-# Each load is followed until it meets a cell of any other kind.
-proc west_registers {slice port} {
+# West registers take the port at D through buffers and inverters, and
+# through at most the given count of other gates. Each load is followed
+# until it meets a register or one gate too many.
+proc west_registers {slice port gates} {
     set found {}
     set pending {}
     foreach load [inside $slice [get_fanout -from $port -pin_levels 1]] {
         if {[get_property $load direction] eq "input"} {
-            lappend pending [list $load 0]
+            lappend pending [list $load 0 0]
         }
     }
     while {[llength $pending]} {
         set pending [lassign $pending item]
-        lassign $item load stages
+        lassign $item load stages passed
         set cell [get_cells -of_objects $load]
         set name [get_full_name $cell]
         if {[dict exists $::clock_pins $name]} {
             if {[get_property $load lib_pin_name] eq "D" && ![dict exists $found $name]} {
                 dict set found $name $stages
             }
-        } elseif {[is_repeater $cell]} {
-            set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-            foreach next [get_pins -of_objects $net -filter "direction == input"] {
-                lappend pending [list $next [expr {$stages + 1}]]
+            continue
+        }
+        if {![is_repeater $cell]} {
+            if {$passed == $gates} {
+                continue
             }
+            incr passed
+        }
+        set net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]]
+        foreach next [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            lappend pending [list $next [expr {$stages + 1}] $passed]
         }
     }
     return [lmap {name stages} $found {list $name $stages}]
@@ -235,7 +242,16 @@ foreach slice $slices {
         set count 0
         foreach port [get_pins [lmap port $ports {string cat $slice/ $port}]] {
             set port_name [lindex [slice_of [get_full_name $port]] 1]
-            set registers [${side}_registers $slice $port]
+            if {$side eq "east"} {
+                set registers [east_registers $slice $port]
+            } else {
+                # as in the floorplan, a port that a synchronous reset
+                # holds (west_valid) reaches its register through one gate
+                set registers [west_registers $slice $port 0]
+                if {![llength $registers]} {
+                    set registers [west_registers $slice $port 1]
+                }
+            }
             if {![llength $registers]} {
                 puts $out [format "unmatched %s %s %s" $slice $side $port_name]
             }
