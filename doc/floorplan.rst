@@ -83,13 +83,12 @@ No row lies within 3 um of a macro's west or east edge, which keeps its pin
 edge free for access, and none within 4.32 um below it, where the wires
 from the channels turn west and east. Backs of neighbouring macros abut
 before the steps. A macro whose pin ends lie within 12 nm of an M3 or M5
-track steps one site at a time towards its channel, up to four sites, since
-the router would put its vias half outside the pins. The backs now stand
-0.16 to 0.27 um apart. The position after the fourth step is not tested,
-and the pin ends of bin map 0 and bin counter 6 are still 3 nm from an M3
-track, although the route leaves no marker there. The final DEF of release
-1.1 (built by continuous integration on commit ``584a44e``) has both
-macros at the same 3 nm. The group table stands at
+track steps one site at a time towards its channel, since the router would
+put its vias half outside the pins. Every position is tested, and the
+floorplan stops if a macro finds none within eight steps. Bin map 0 and
+bin counter 6 step five sites, the others up to four, and every pin end
+now lies 13 to 15 nm from the nearest M3 track. ``make check-floorplan``
+checks the pin ends of all 11 macros against the tracks of the DEF. The group table stands at
 least 14 um from the west edge, so that the rows in front of its pins are
 long enough to carry taps.
 
@@ -258,6 +257,14 @@ share of 0.5%, since a rail then fed the clock buffers of the channels from
 a stack up to 3.4 um away, and each stack from M2 to M5 has a single row of
 cuts (three on V2, two on V3 and V4). The grid script cuts the inner pairs;
 the route stage clears their stacks below the cut once the routes are in.
+Where a strap only grazes the end of a rail (11 stacks where rows begin
+under a strap at x = 28.4 um) or the edge of a macro's supply pin (44 vias
+between the backs of bin counters 3 and 4), the grid has vias with a
+single cut. The route stage takes these stacks out too, with their pads,
+once the routes are in, because taking them out before placement changes
+the routes; each rail and macro pin keeps its full stacks on other straps.
+The grid stage logs the count of supply vias with a single cut, and the
+route and final stages stop on any left.
 The grid and its figures are in runs/grid_ir.rst.
 
 The macros' M4 supply stripes run west to east across their full width, so
@@ -439,14 +446,11 @@ use a cut pitch of 0.114 um, which the kit's spacing rules need, and the
 stacks from M5 to M8 keep to five rows of cuts, since their M6 pads may be
 at most 0.64 um tall. A stack that an M8 strap only grazes at the end of an
 M5 strap would have fewer rows and break the V7 enclosure, so the grid
-script removes it when it has two or more rows. The 22 stacks of a single
-cut stay, with M6 and M7 fill around their pads. They stand where the VSS
-strap of M8 at 79.6 um overlaps the south ends of the top's M5 straps above
-``u_slice5`` by 72 nm. The top's whole sign-off run of commit ``1ce6234``
-checked DRC windows that hold at least 11 of these stacks and found no
-marker in them. The rest may lie outside the checked windows. The final
-DEF of release 1.1 (built by continuous integration on commit ``584a44e``)
-holds the same 22 single-cut stacks, all at y = 80.364 um.
+script removes it. Where the overlap is under one row, 72 nm at the south
+ends of the top's M5 straps above ``u_slice5``, the grid command gives
+the kit's own single-cut VIA56, whose name carries no row count; the
+script now takes these 22 stacks out with the rest, and the grid and final
+stages stop on any supply via with a single cut.
 
 M8 runs nearly twice as often as M9 because each slice takes its current
 from its M5 pin shapes only through these stacks. With M8 every 10 um and

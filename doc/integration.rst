@@ -168,22 +168,24 @@ slice output to its own register.
 
 ``make pin-budgets`` measures the worst setup slack at the slow corner and
 the worst hold slack at the fast corner of every pin group in func mode,
-with each level's final database and the extraction that ``make
+with each level's final layout and the extraction that ``make
 flat-timing`` writes into ``build/flat/inputs``. It reports three views:
 
-* slice alone: the slice's final database, from its ports, with the
-  constraints read again after the extraction so that the port delays
-  count from the registers' mean clock arrival with the wires,
+* slice alone: the slice's final DEF, from its ports, in the timer that
+  the slice's sign-off uses, with the extraction read before and after the
+  constraints as sign-off reads them, so that the port delays count from
+  the registers' mean clock arrival with the wires,
 * top: the top's final database on the slices' slow and fast timing views,
   across the slice pins of all six instances,
 * flat: both final netlists with their extraction, across the same pins.
 
-The figures below come from ``make pin-budgets`` on the layouts of commit
-``b357c1d`` and are copied from ``build/pin_budgets/table.txt``. The run
-takes under a minute at two threads. Every figure of the top column rests
-on the slices' timing views and is an estimate. No worst path of the slice
-or flat columns passes through a macro, so none of them rests on the
-macros' typical-only views.
+The figures below come from ``make pin-budgets`` on the layouts of
+release 1.2 (commit ``c4f0ca2``, a clean checkout) and are copied from
+``build/pin_budgets/table.txt``. The run takes about five minutes at two
+threads, four of them in the two sessions of the slice alone. Every
+figure of the top column rests on the slices' timing views and is an
+estimate. No worst path of the slice or flat columns passes through a
+macro, so none of them rests on the macros' typical-only views.
 
 .. list-table:: Slice pin groups in func mode (ps)
    :header-rows: 1
@@ -203,162 +205,162 @@ macros' typical-only views.
      - in
      - 465
      - 262
-     - +15.6
-     - +14.5
-     - +14.1
-     - +14.6
-     - +14.8
-     - +7.0
+     - +19.5
+     - +11.5
+     - +2.6
+     - +19.2
+     - +13.9
+     - +15.3
    * - ``east_*``
      - out
      - 545
      - 182
-     - +6.7
-     - +59.4
-     - +59.8
-     - +17.4
-     - +14.7
-     - +26.9
+     - +47.1
+     - +83.5
+     - +108.9
+     - +36.7
+     - +14.5
+     - +14.9
    * - ``cfg_*``
      - in
      - 436
      - 291
-     - +28.4
-     - +126.7
-     - +126.6
-     - +24.1
-     - +89.5
-     - +89.6
+     - +41.3
+     - +127.9
+     - +127.9
+     - +22.2
+     - +93.7
+     - +93.8
    * - ``tbl_*``
      - in
      - 436
      - 291
-     - +37.6
-     - +129.1
-     - +129.0
-     - +11.0
-     - +65.0
-     - +65.2
+     - +41.0
+     - +111.8
+     - +111.7
+     - +12.6
+     - +65.6
+     - +65.7
    * - ``tbl_*``
      - out
      - 436
      - 291
-     - +31.4
-     - +157.3
-     - +157.6
-     - +42.4
-     - +37.9
-     - +37.9
+     - +65.9
+     - +180.1
+     - +180.5
+     - +50.1
+     - +32.5
+     - +32.7
    * - ``ivl_*``
      - in
      - 436
      - 291
-     - +18.2
-     - +98.4
-     - +98.2
-     - +24.5
-     - +99.6
-     - +99.8
+     - +42.5
+     - +139.4
+     - +139.4
+     - +20.2
+     - +95.8
+     - +95.8
    * - ``link_*``
      - in
      - 436
      - 291
-     - +39.4
-     - +113.4
-     - +113.2
-     - +11.0
-     - +102.0
-     - +102.2
+     - +39.1
+     - +98.9
+     - +98.8
+     - +12.0
+     - +92.5
+     - +92.5
    * - ``link_*``
      - out
      - 436
      - 291
-     - -7.0
-     - +94.4
+     - +57.4
+     - +79.5
+     - +80.2
+     - +65.0
+     - +49.3
+     - +49.7
+   * - ``list_*``
+     - in
+     - 436
+     - 291
+     - +49.8
+     - +181.7
+     - +181.7
+     - +21.7
+     - +68.7
+     - +68.7
+   * - ``list_*``
+     - out
+     - 436
+     - 291
+     - +71.3
+     - +128.2
+     - +128.8
+     - +57.1
+     - +33.3
+     - +33.1
+   * - ``move_*``
+     - in
+     - 436
+     - 291
+     - +39.2
+     - +121.2
+     - +121.1
+     - +22.1
+     - +86.7
+     - +86.8
+   * - ``move_*``
+     - out
+     - 436
+     - 291
      - +94.8
-     - +57.3
-     - +39.3
-     - +39.5
-   * - ``list_*``
-     - in
-     - 436
-     - 291
-     - +53.7
-     - +158.2
-     - +158.0
-     - +23.5
-     - +79.7
-     - +79.9
-   * - ``list_*``
-     - out
-     - 436
-     - 291
-     - -1.2
-     - +100.3
-     - +100.8
-     - +38.4
-     - +36.1
-     - +36.1
-   * - ``move_*``
-     - in
-     - 436
-     - 291
-     - +23.5
-     - +100.4
-     - +100.2
-     - +15.5
-     - +91.0
-     - +91.2
-   * - ``move_*``
-     - out
-     - 436
-     - 291
-     - +63.2
-     - +130.9
-     - +131.6
-     - +36.2
-     - +59.3
-     - +59.3
+     - +136.0
+     - +136.2
+     - +45.4
+     - +54.1
+     - +54.2
    * - ``bist_*``
      - in
      - 436, ``bist_mode`` 476 (436 + 40)
      - 291, ``bist_mode`` 251
-     - +45.5
-     - +125.9
-     - +125.7
-     - +20.7
-     - +125.9
-     - +126.1
+     - +47.5
+     - +91.1
+     - +91.0
+     - +14.7
+     - +112.4
+     - +112.5
    * - ``bist_*``
      - out
      - 436
      - 291
-     - +12.2
-     - +112.4
-     - +112.9
-     - +36.4
-     - +54.3
-     - +54.3
+     - +78.8
+     - +111.4
+     - +111.5
+     - +56.1
+     - +52.5
+     - +52.6
    * - ``scan_*``
      - in
      - 476 (436 + 40)
      - 251
-     - +8,715.7
-     - +7,651.8
-     - +7,651.4
+     - +8,721.5
+     - +8,089.6
+     - +8,080.8
      - +15.2
-     - +65.9
-     - +58.2
+     - +19.9
+     - +21.3
    * - ``scan_*``
      - out
      - 476 (436 + 40)
      - 251
-     - +8,687.1
-     - +7,699.0
-     - +7,721.6
-     - +36.5
-     - +32.7
-     - +43.0
+     - +8,717.3
+     - +7,733.7
+     - +7,774.2
+     - +52.1
+     - +75.2
+     - +66.5
    * - ``core_clk``
      - in
      - clock
@@ -373,12 +375,12 @@ macros' typical-only views.
      - in
      - 436
      - 291
-     - +81.9
-     - +155.3
-     - +155.1
-     - +24.1
-     - +113.5
-     - +113.8
+     - +62.8
+     - +194.0
+     - +194.0
+     - +33.8
+     - +116.2
+     - +116.3
 
 The slice column counts only the part inside the slice, against the
 budget inside it. The top and flat columns count the whole path from a
@@ -396,21 +398,205 @@ large setup figures. The worst slack of the group is therefore that of
 ``scan_in`` and ``scan_out``.
 
 Every group meets setup and hold flat and on the views. The west inputs
-have the smallest margins, +14.1 ps of setup and +7.0 ps of hold flat.
-The east outputs, which missed by 18.2 ps flat in release 1.0, now leave
-59.8 ps. Setup across the slice edges reads the same flat and on the
-views to 0.4 ps, since the slices' registers and the top's arrive
-together at the slow corner. Hold at the fast corner differs by about
-9 ps at the slice edges, where the slices' registers lead the top's, so
-the views read the west inputs better than flat and the east outputs
-worse.
+have the smallest margins, +2.6 ps of setup flat at
+``u_slice4/west_desc[104]``, which the top reads at +11.5 ps on the views.
+The 8.9 ps between the two follow from the clock: on the routed layout
+the slices' registers arrive 5 to 12 ps after the top's at the slow
+corner, and the flat reference, which the slices' registers dominate,
+moves 8.4 ps later than the top's own (runs/flat_timing.rst, section
+"Release 1.2"). Setup of the other groups reads the same flat and on the
+views to 0.7 ps, except for the east outputs, which the views read
+25.4 ps lower (+83.5 against +108.9 ps), and the scan pins. Hold at
+the fast corner reads the west inputs 1.4 ps lower on the views than
+flat, and the east outputs 0.4 ps lower.
 
-In the slice alone, the ``link_*`` and ``list_*`` outputs read -7.0 and
--1.2 ps here, while the slice's sign-off run meets every path, with
-+16.9 ps at its worst (a ``west_desc`` input). This view reads port paths
-lower than sign-off does, as it did in release 1.0 (+14.5 ps on the east
-outputs against a sign-off worst of +30.0 ps). The difference was not
-traced, and sign-off's figure is the one that counts.
+The top and flat columns are timed by the layout tool. The east paths
+there end at the top's east pins, whose output delays count from a
+reference register as the slice's do (below), so these figures are read
+the layout tool's way and were not compared with the top's sign-off.
+
+Slice alone and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port delays of both levels name a reference register, whose clock
+arrival lies nearest the mean (``at_mean_arrival``). The two timers read
+this reference differently at an output. Sign-off's timer takes the
+reference's arrival on the data's own side, late for setup and early for
+hold, without pessimism credit. The layout tool times it as a capture
+clock, early for setup and late for hold, with credit for the part of the
+tree that it shares with the launching register. On one extraction of
+these layouts, the layout tool reads every output group of the slice 28
+to 34 ps lower than sign-off's timer at the slow corner and 14 to 20 ps
+lower at the fast one, and the inputs the same to 1 ps. The slice alone
+ran in the layout tool up to release 1.1, which gave the -7.0 and -1.2 ps
+of the ``link_*`` and ``list_*`` outputs there while sign-off met them
+(+23.1 and +37.1 ps on these layouts). It now runs in sign-off's timer.
+The budgets and the constraints are unchanged.
+
+.. list-table:: The worst ``link_*`` output, ``link_bytes[17]``, at the slow corner (ps)
+   :header-rows: 1
+
+   * - Line of the path
+     - Layout tool, release 1.1 script
+     - Sign-off's timer, this script
+     - Sign-off
+   * - reference register
+     - ``u_heavy_list.shadow[51][20]``
+     - ``u_heavy_list.shadow[50][3]``
+     - ``u_heavy_list.weight_delay[1][19]``
+   * - its clock arrival as read
+     - 219.0 (early)
+     - 262.8 (late)
+     - 263.3 (late)
+   * - pessimism credit
+     - 9.7
+     - 0
+     - 0
+   * - data required time
+     - 497.7
+     - 531.8
+     - 532.3
+   * - data arrival time
+     - 474.6
+     - 474.4
+     - 468.2
+   * - slack
+     - +23.1
+     - +57.4
+     - +64.1
+
+The rest of the difference lies in the extraction. The slice alone reads
+the layout tool's extraction, as the top and flat views do, while sign-off
+extracts the layout afresh. On ``link_bytes[17]`` the wire from
+``rebuffer578`` to the port buffer ``output6351`` carries 18.9 fF in the
+first and 17.4 fF in the second, so the inverter takes 43.3 against
+40.4 ps, the buffer takes 104.0 against 100.4 ps behind the slower edge,
+and the data arrive 6.2 ps later. The required times agree to 0.5 ps.
+Read with the extraction of the sign-off run in its place, the slice alone
+gives sign-off's figure of every group at both corners to 0.1 ps.
+
+The sign-off figures below come from ``signoff run signoff/ecmp_slice.toml
+--only slack`` on the same layouts, as the worst path from or to the ports
+of each group. Sign-off's figure is the one that counts.
+
+.. list-table:: Slice alone and the slice's sign-off in func mode (ps)
+   :header-rows: 1
+
+   * - Group
+     - Direction
+     - Setup, slice alone
+     - Setup, sign-off
+     - Hold, slice alone
+     - Hold, sign-off
+   * - ``west_*``
+     - in
+     - +19.5
+     - +20.0
+     - +19.2
+     - +18.6
+   * - ``east_*``
+     - out
+     - +47.1
+     - +47.0
+     - +36.7
+     - +36.8
+   * - ``cfg_*``
+     - in
+     - +41.3
+     - +41.3
+     - +22.2
+     - +21.8
+   * - ``tbl_*``
+     - in
+     - +41.0
+     - +41.7
+     - +12.6
+     - +13.3
+   * - ``tbl_*``
+     - out
+     - +65.9
+     - +70.2
+     - +50.1
+     - +49.4
+   * - ``ivl_*``
+     - in
+     - +42.5
+     - +42.8
+     - +20.2
+     - +19.6
+   * - ``link_*``
+     - in
+     - +39.1
+     - +39.7
+     - +12.0
+     - +11.9
+   * - ``link_*``
+     - out
+     - +57.4
+     - +64.1
+     - +65.0
+     - +61.4
+   * - ``list_*``
+     - in
+     - +49.8
+     - +50.6
+     - +21.7
+     - +21.2
+   * - ``list_*``
+     - out
+     - +71.3
+     - +75.7
+     - +57.1
+     - +56.1
+   * - ``move_*``
+     - in
+     - +39.2
+     - +40.0
+     - +22.1
+     - +22.1
+   * - ``move_*``
+     - out
+     - +94.8
+     - +98.0
+     - +45.4
+     - +44.5
+   * - ``bist_*``
+     - in
+     - +47.5
+     - +44.7
+     - +14.7
+     - +14.0
+   * - ``bist_*``
+     - out
+     - +78.8
+     - +85.9
+     - +56.1
+     - +56.1
+   * - ``scan_*``
+     - in
+     - +8,721.5
+     - +8,722.0
+     - +15.2
+     - +14.0
+   * - ``scan_*``
+     - out
+     - +8,717.3
+     - +8,736.2
+     - +52.1
+     - +51.3
+   * - ``core_rst_n``
+     - in
+     - +62.8
+     - +65.4
+     - +33.8
+     - +32.6
+
+The inputs agree to 1 ps but for ``bist_*`` and ``core_rst_n`` at setup
+(2.8 and 2.6 ps) and ``scan_*`` and ``core_rst_n`` at hold (1.2 ps). In
+the slice alone the outputs read up to 7.1 ps lower at setup (``bist_*``),
+18.9 ps lower on the scan outputs, and up to 3.6 ps higher at hold
+(``link_*``). All of it comes from the extraction, since the run on
+sign-off's extraction leaves none of it.
 
 The worst pin of every figure is listed under the table in
 ``build/pin_budgets/table.txt``. A group that matches no pin in a view, or

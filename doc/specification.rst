@@ -280,12 +280,15 @@ The top's clock tree brings each slice's clock pin to the mean arrival
 at the top's registers at the slow corner, less the mean arrival of the
 slice's own registers after its pin, so that the two means coincide. The
 slice's flow writes that mean beside its timing views for each corner,
-from a pin with no slew (237.1 ps at the slow corner and 142.9 ps at the
-fast one in the build of release 1.1). The top adds what the pin's clock
+from a pin with no slew (226.9 ps at the slow corner and 143.5 ps at the
+fast one in the build of release 1.2). The top adds what the pin's clock
 slew of about 15 ps costs, which the view's clock tree paths give
-(4.4 ps), and aims at 241.5 ps. The chain of buffers that delays a pin
+(4.4 ps), and aims at 231.3 ps. The chain of buffers that delays a pin
 ends in the buffer size that brings the pin nearest its aim. Each slice's
-clock pin is at the middle of its band-facing edge.
+clock pin is at the middle of its band-facing edge. The aim holds at the
+slow corner only: at the fast one a slice whose branch of the tree
+carries more wire arrives up to 15 ps later than the others
+(runs/flat_timing.rst, section "Release 1.2").
 
 Within the slice, the west and east port registers arrive with the
 slice's mean. The tree builder balances them with the rest, and its skew

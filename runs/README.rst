@@ -367,3 +367,51 @@ the paths and the cause.
      -
      -
      - ``make signoff``: flat timing OPEN
+   * - :doc:`top_added_cells` (1.1)
+     - top
+     - final
+     -
+     -
+     -
+     -
+     -
+     - 6,907.4; 769 mm of wire, 121 mm of it on the ``scan_en`` tree
+   * - :doc:`top_added_cells` (1.2)
+     - top
+     - final
+     - +11.3
+     - 0
+     - +8.3
+     -
+     - 0
+     - 6,737.2; 718 mm of wire, ``scan_en`` tree held in setup repair
+   * - :doc:`release` 1.2 (slice)
+     - slice
+     - release
+     - +20.0
+     - 0
+     - +8.5
+     -
+     - 0
+     - clean checkout of ``c4f0ca2``, ``make signoff`` and ``--release``
+       both SIGNOFF PASS, IR 0.33%
+   * - :doc:`release` 1.2 (top)
+     - top
+     - release
+     - +11.3
+     - 0
+     - +8.3
+     -
+     - 0
+     - clean checkout of ``c4f0ca2``, ``make signoff`` and ``--release``
+       both SIGNOFF PASS, IR 1.79%, mutants 29 of 30
+   * - :doc:`release` 1.2 (flat)
+     - both
+     - flat timing
+     - +2.6
+     - 0
+     - +8.5
+     -
+     -
+     - ``make signoff``: flat timing PASS; slices' clock aim at the fast
+       corner open (:doc:`flat_timing`)

@@ -812,3 +812,128 @@ the slices' registers lead the top's at that corner: the views read the
 west inputs 8.7 ps better than flat and the east outputs 9.3 ps worse.
 The top's ECO keeps 13 ps of hold on the views, so the west inputs keep
 +7.0 ps flat.
+
+Release 1.2
+-----------
+
+The slices' means still miss the top's own by more than 5 ps, so the aim
+of release 1.2 for the clock is not met. ``make clock-paths`` now lists
+each stage of the top's clock path from ``core_clk`` to every slice's
+clock pin at both corners, with the wire of each net by layer. Its
+figures, and those of ``make clock-table``, are from the build of commit
+``c4f0ca2``. The same script read the rebuilt release 1.1 top
+(commit ``b357c1d``) for comparison.
+
+.. list-table:: Clock path to each slice pin, release 1.2, ps at slow/fast
+   :header-rows: 1
+
+   * - Slice
+     - Tree stages
+     - Delay chain
+     - Cells
+     - Wire
+     - Pin
+     - Lead of the top's registers
+   * - ``u_slice0``
+     - BUFx16f, BUFx8, BUFx4f, BUFx8
+     - 2 BUFx4f, 1 BUFx6f
+     - 236.1/120.4
+     - 53.4/45.6
+     - 289.7/166.1
+     - -9.8/+2.2
+   * - ``u_slice1``
+     - BUFx16f, BUFx8, BUFx4f, BUFx8
+     - 1 BUFx4f, 1 BUFx4
+     - 230.0/117.6
+     - 59.2/50.9
+     - 289.3/168.6
+     - -11.2/-1.1
+   * - ``u_slice2``
+     - BUFx16f, BUFx8, BUFx4f, BUFx4f
+     - 3 BUFx4f, 1 BUFx6f
+     - 239.8/122.8
+     - 50.8/43.3
+     - 290.9/166.1
+     - -11.0/+2.2
+   * - ``u_slice3``
+     - BUFx16f, BUFx8, BUFx4f, BUFx4f
+     - 3 BUFx4f, 1 BUFx6f
+     - 239.9/122.9
+     - 52.0/44.4
+     - 292.1/167.5
+     - -12.2/+0.8
+   * - ``u_slice4``
+     - BUFx16f, BUFx8, BUFx12f, BUFx12f
+     - 2 BUFx4f, 1 BUFx4
+     - 206.7/111.8
+     - 76.9/69.0
+     - 283.5/180.7
+     - -5.3/-13.1
+   * - ``u_slice5``
+     - BUFx16f, BUFx8, BUFx12f, BUFx12f
+     - 4 BUFx4f
+     - 213.7/114.8
+     - 71.7/64.3
+     - 285.4/178.9
+     - -6.1/-10.9
+
+Every cell of the path is LVT. The lead is the top's mean register
+arrival (509.6 ps slow, 313.2 ps fast) less the slice's mean; a negative
+lead means that the slice's registers arrive after the top's. The nets of
+each path run 650 to 710 um, almost all on M6 and M7 over the slices.
+
+The cause is the split at the tree's second level. ``u_slice0`` to
+``u_slice3`` hang below a BUFx4f that drives a long net, so most of their
+delay is in cells, which are 1.9 to 2.2 times slower at the slow corner
+than at the fast one. ``u_slice4`` and ``u_slice5`` hang below a BUFx12f
+whose two nets carry about 40 ps of wire, and wire delay is the same at
+both corners. The chains aim each pin at the slow corner only, so at the
+fast corner the wire-heavy branch arrives 13 ps later than the other. In
+release 1.1 the branches were the other way round: ``u_slice0`` to
+``u_slice2`` had 69 to 80 ps of wire and came 9 to 18 ps after the rest
+at the fast corner, which is the spread of 1.1 to 18.6 ps in the table
+above.
+
+.. list-table:: The top's tree, before and after
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Mean arrival at the top's 7,430 registers, slow/fast (ps)
+     - 535.0/330.3
+     - 509.6/313.2
+   * - Buffers of both clock trees, delay chains included
+     - 279
+     - 302
+   * - Delay chain buffers at the slice pins
+     - 24
+     - 20
+   * - Spread of the slices' leads, slow/fast (ps)
+     - 8.0/17.5
+     - 6.9/15.3
+
+Two changes were tried at the tree stage and judged on the routed layout
+with ``make clock-table`` and ``make flat-timing``; neither is in the
+release. A tree of SLVT buffers, whose slow-to-fast ratio was closer to
+that of the slice's own tree (1.58), with each chain aimed at the mean of
+both corners, brought the fast corner within 5 ps (-1.7 to +5.0 ps) but
+left the slow one at +2.5 to -19.4 ps, and flat setup missed by 0.4 ps
+in func and mbist. The tree builder then ran a long unbuffered net over
+the slices, and the mean arrival at the top's registers rose to 552.9 ps.
+With the same tree, a first build had also shown that the rows at the
+clock pins of ``u_slice2`` and ``u_slice3`` can fill with repair buffers
+before the tree stage: two of the four chain buffers of ``u_slice3`` were
+then legalized 80 um away, and that slice ran 48 ps late. A fix at the
+cause needs each slice's branch built of matched stages, the same cells
+and about the same wire below the common point, or a chain aimed at both
+corners on extracted wires after routing. Neither was built in this
+release.
+
+``make level-paths`` on the same build reads the worst hold paths across
+the slices' edges at the fast corner within 3 ps of flat timing: the west
+inputs at +12.8 ps on the views against +15.3 ps flat, the east outputs at
++15.6 ps against +14.9 ps. Setup on the west inputs reads 10.7 ps better
+on the views than flat (+13.3 against +2.6 ps on ``west4_desc[104]``),
+because the slices' registers arrive 5 to 12 ps after the reference at
+the slow corner.

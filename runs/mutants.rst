@@ -58,6 +58,9 @@ and 21 no longer counted. There control 110 (a link counter's dump slot
 held off) survived too. The last row comes from ``signoff run
 signoff/ecmp_top.toml --only lock,design,bench,coverage,mutants -j 4``,
 in which the step ran, 0, 21 and control 98 were proved equivalent, and
-control 110 survived again.
+control 110 survived again. The top's run of ``make signoff`` for
+release 1.2 (commit ``c4f0ca2``) gave the same: 29 of 30 with two proved
+equivalent, and 15 of 20 in control with one, the screening step complete
+(runs/release.rst).
 The slice's whole sign-off run (:doc:`slice_signoff`) still
 shows 24 of 30, from before the slice bench was strengthened.

@@ -275,3 +275,45 @@ flow was not changed. Whether each of the 1,341 hold buffers left at slice
 pins in release 1.1 is needed was not checked beyond the ECO's own test.
 The final DEF files were compared with the sign-off figures, not with the
 layouts of the release records, which were not kept.
+
+Release 1.2
+-----------
+
+Release 1.2 (commit ``c4f0ca2``) holds the nets of the ``scan_en`` tree
+during placement's setup repair (``hold_scan_enable_tree`` in the top's
+settings). ``make added-cells`` on its clean build:
+
+.. list-table:: Final layout of the top
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Buffers of the scan enable tree
+     - 2,482
+     - 776
+   * - Their area (um2)
+     - 355.1
+     - 224.9
+   * - Wire of the scan enable tree (um)
+     - 121,204
+     - 75,798
+   * - Wire at and behind the slice pins (um)
+     - 319,907
+     - 321,612
+   * - Cells, taps and fill apart
+     - 43,101
+     - 40,146
+   * - Cell area (um2)
+     - 6,907.4
+     - 6,737.2
+   * - Routed wire (um)
+     - 769,264
+     - 718,269
+
+The tree keeps 776 buffers from the limit repair, where the flow now
+stops; they are larger on average than release 1.0's, and the tree's wire
+is still 30.7 mm above release 1.0's 45.1 mm. Why the limit repair
+builds this tree longer than in release 1.0 was not traced. The top's
+placement ended at +56.6 ps of setup where the same inputs without the
+hold ended at +34.4 ps, and flat timing passes.
