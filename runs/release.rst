@@ -1,6 +1,310 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``c4f0ca2``. It keeps every verdict of release 1.1
+and fixes the weaknesses of its hand-off at their causes, except the
+slices' clock aim at the fast corner. Two margins fell: flat setup from
++12.1 to +2.6 ps, for the clock cause below, and the top's hold on the
+views from +10.0 to +8.3 ps. The RTL, the constraints, the budgets and
+the floorplans' outlines are those of release 1.1. The
+commits after ``c4f0ca2`` change only documents, records,
+``runs/signoff.csv``, ``tools/README.rst`` and two checks that ``make
+signoff`` does not run (``make pin-budgets`` and ``make clock-table``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+     - Record
+   * - Supply vias with a single cut, final DEF
+     - 66 at the top (22 stacks at y = 80.364 um), 66 in the slice
+     - 0 at both levels; the grid stages log the count, the route and
+       final stages stop on any
+     - doc/floorplan.rst
+   * - Slice macros with pin ends within 12 nm of an M3 or M5 track
+     - 2 of 11 (3 nm); the stepping loop did not test its last step
+     - 0 of 11 (13 to 15 nm); ``make check-floorplan`` checks all 11 and
+       fails on a macro moved onto a track
+     - doc/floorplan.rst
+   * - Top's scan enable tree, final layout
+     - 2,482 buffers, 355.1 um2, 121.2 mm of wire
+     - 776 buffers, 224.9 um2, 75.8 mm of wire
+     - runs/top_added_cells.rst
+   * - Top's wire and cell area (sign-off figures)
+     - 769,264 um, 6,907.4 um2
+     - 718,269 um, 6,737.2 um2
+     - runs/signoff.csv
+   * - Slices' register lead over the top's, slow/fast
+     - -2.7 to +5.3 ps / +1.1 to +18.6 ps
+     - -12.2 to -5.3 ps / -13.1 to +2.2 ps; traced, not fixed
+     - runs/flat_timing.rst
+   * - Top's hold on the views against flat, worst edge paths, fast corner
+     - west +15.7 against +7.0 ps, east 9.3 ps pessimistic
+     - west +12.8 against +15.3 ps, east +15.6 against +14.9 ps
+     - runs/flat_timing.rst
+   * - Flat timing, setup and hold
+     - +12.1 ps, +7.0 ps
+     - +2.6 ps, +8.5 ps
+     - runs/flat_timing.rst
+   * - ``make pin-budgets``, slice alone, link and list outputs, against
+       the slice's sign-off
+     - -7.0 and -1.2 ps against +23.0 ps, not traced
+     - +57.4 and +71.3 ps against +64.1 and +75.7 ps in sign-off; the rest
+       is the extraction
+     - doc/integration.rst
+   * - ``make clock-table``, west port registers
+     - 158 on 158 ports, ``west_valid_q`` not traced
+     - 159 on 159 ports, ``west_valid_q`` behind its reset gate
+     - runs/flat_timing.rst
+   * - Top's mutants in ``make signoff``, draw ``all``
+     - 26 of 30, the screening step killed with signal 9
+     - 29 of 30 (only 26 survives), the screening step complete
+     - runs/mutants.rst
+   * - ECO hold trim
+     - nested ``lmap`` and ``continue`` expressions
+     - plain loops; the ECO stage's DEF of both levels equal byte for
+       byte
+     - ``flow/common/eco.tcl``
+
+Power grid
+~~~~~~~~~~
+
+The top's grid script took out the short VIA56 stacks, where an M8 strap
+only grazes the south end of an M5 strap, by the row count in the via's
+name. Where the overlap is under one row (72 nm above ``u_slice5``), the
+grid command gives the kit's single-cut ``VIA56``, whose name has no row
+count, so the 22 stacks stayed. The script now reads a plain ``VIA56`` as
+one row. In the slice, 11 stacks where rows begin under a strap and 44
+vias at the edge of a macro's supply pin had single cuts as well; the
+route stage takes them out with their pads once the routes are in,
+because taking them out before placement changed the routes and left a
+short that the router could not clear. Each level's grid, route and final
+stages log the count of supply vias with a single cut:
+
+.. code-block:: text
+
+   pdn: 286 shapes of short stacks removed                    (top)
+   pdn: 0 supply vias with a single cut                        (top)
+   pdn: 66 supply vias with a single cut (VIA45, 55, VIA34, 11) (slice)
+   route: 99 shapes of grazing stacks removed                  (slice)
+   route: 0 supply vias with a single cut                      (slice)
+   final: 0 supply vias with a single cut                      (both)
+
+Macros on their tracks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice floorplan steps a macro one site towards its channel while its
+pin ends lie within 12 nm of an M3 or M5 track. The loop stopped after its
+fourth step without testing the last position. It now tests every
+position and stops the stage after eight steps. Bin map 0 and bin counter
+6 step five sites; every pin end of the 11 macros lies 13 to 15 nm from
+its nearest M3 track. ``make check-floorplan`` reads the tracks from the
+DEF and has one pin-end item for each macro (99 items, none failed), and
+``make check-floorplan-bad`` moves bin map 0 21 nm west onto a track and
+sees that item fail alone.
+
+Clock arrival of the slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Not fixed. ``make clock-paths`` lists the top's clock path to each slice
+pin stage by stage at both corners, and runs/flat_timing.rst, section
+"Release 1.2", gives the table for both releases and the cause: the chains
+aim at the slow corner only, and the branch of the tree that carries more
+wire, whose delay does not scale with the corner, arrives up to 15 ps
+later at the fast corner. On the routed layout the slices also arrive 5
+to 12 ps after the top's registers at the slow corner, where the tree
+stage had aimed them within 2 ps on estimated wires; flat setup keeps
++2.6 ps, against +12.1 ps in release 1.1. A tree of SLVT buffers with
+each chain aimed at both corners was built to the routed layout; it
+brought the fast corner within 5 ps but missed flat setup by 0.4 ps, and
+is not in the release. The top's mean register arrival fell from 535.0 to
+509.6 ps at the slow corner and from 330.3 to 313.2 ps at the fast one,
+with 302 clock buffers against 279, delay chains included.
+
+Cells and wire of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make added-cells`` covers the top (runs/top_added_cells.rst). Of the
+113.7 mm of wire and 240.2 um2 of cell area that the top gained from
+release 1.0 to 1.1, 76.1 mm and 209.8 um2 were buffers that setup repair
+at placement added to the ``scan_en`` tree, whose paths keep about 7 ns
+of slack; they served no function. The top's placement now holds the
+tree's nets during setup repair.
+With the tree held, the top's
+``scan_en`` tree has 776 buffers and 75.8 mm of wire, and the top's sign-off figures fall from
+769,264 to 718,269 um of wire and from 6,907.4 to 6,737.2 um2 of cell area;
+placement ends with +56.6 ps of setup where it had +34.4 ps on the same
+inputs without the hold.
+
+Integration notes and the clock table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make pin-budgets`` read the slice alone in the layout tool's timer,
+which takes the reference register of an output delay with
+``-reference_pin`` as a capture clock: early, with pessimism credit, at
+setup. Sign-off's timer takes it on the data's own side and gives no
+credit, so every output group of the slice read 28 to 34 ps lower in the
+script than in sign-off at the slow corner. The slice alone now runs in
+sign-off's timer on the final DEF and reads the extraction before and
+after the constraints, as sign-off does; the rest of the difference is
+the extraction (doc/integration.rst). ``make clock-table`` now follows a
+west port through the one gate of its synchronous reset when buffers and
+inverters lead to no register, and so finds ``west_valid_q``.
+
+Mutants
+~~~~~~~
+
+The top bench's run ``deep_match`` fills every slice's heavy list past
+entry 70, so survivor 28 is caught: 29 of 30 in ``make signoff``, with
+the screening step complete (runs/mutants.rst). ``make signoff`` now
+samples the machine's memory every 10 s into
+``build/signoff_all/memory.log`` and keeps the kernel's kill messages for
+each level. In this run the screening's two proof syntheses of the top
+ran side by side from 22:20:49 to 22:28:40 UTC at 15.4 and 15.3 GB each,
+and the machine had 2.7 GB of its 47 GB left at 22:26:54; the kernel
+logged no kill. The three earlier runs that lost the step, one of them
+with the slice's release run beside it, were stopped in the same
+synthesis (``yosys exited with -9`` in its ``opt_expr`` step), where the
+memory peaks. Their kernel logs were not kept, so an out-of-memory kill
+is the likely cause, not a recorded one. ``make signoff`` runs nothing beside the
+top's sign-off, and the release runs went one after the other.
+
+ECO script
+~~~~~~~~~~
+
+The hold trim of ``flow/common/eco.tcl`` counts and selects with plain
+loops. The ECO stage was run with the old and the new script on copies
+of both routed levels, at four threads: the DEF and database of each
+level are equal byte for byte, the top's with 555 hold buffers taken
+off.
+
+``make signoff`` with ``--record``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The main figures moved, so ``runs/signoff.csv`` was written anew:
+``SIGNOFF_ARGS='--record -j 8' make signoff`` ran on a clean clone of
+``c4f0ca2`` with an empty ``build/`` from 21:41 to 23:34 UTC, and the file
+it wrote was committed as ``a20d90b``. The flow rebuilt both levels from
+the RTL and wrote the hand-off in 9 minutes, and its final DEF files
+equal those of the build on which the records of :doc:`flat_timing` and
+doc/integration.rst were made, byte for byte. Nothing else ran beside the top's sign-off run; the
+slice's two extra design rule draws ran beside the slice's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/ecmp_slice.toml --record``
+     - SIGNOFF PASS, 28 passed, ``record`` not applicable
+   * - ``signoff run signoff/ecmp_top.toml --record``
+     - SIGNOFF PASS, 29 passed, ``levels`` on the slice's verdict,
+       ``record`` not applicable, mutant screening complete
+   * - ``make scan-sim-slice``, ``make scan-sim-top``
+     - 8 and 54 chains shifted, PASS
+   * - ``make reset-check-slice``, ``make reset-check-top``
+     - PASS
+   * - ``make flat-timing``
+     - PASS, 27 figures, none missed
+   * - ``make check-floorplan``
+     - 99 items, 0 failed, PASS
+
+Design rule draws
+~~~~~~~~~~~~~~~~~
+
+The deck of design rules runs on a draw of 10 um windows. Two more draws
+of each level ran on the same clone (``--only drc --seed 11`` and
+``--seed 12``, ``runs/excerpts/drc_draws_1_2.txt``): no marker outside
+the rules that stock blocks break too. Counted from where the shapes of
+each window's clip lie, the sign-off run's draw and the two more held 83
+of the slice's 216 windows and about 530 of the top's 1,482; the rest of each
+die was not checked by the deck.
+
+Release runs
+~~~~~~~~~~~~
+
+Each level was then judged with ``signoff run signoff/<level>.toml
+--release`` on a clean checkout of ``a20d90b`` (the layouts of
+``c4f0ca2`` and the recorded figures), one after the other at ``-j 8``;
+the top's ``levels`` check read the slice's release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From, to (UTC)
+     - Verdict
+   * - ``ecmp_slice``
+     - 23:32:45, 00:06:06
+     - SIGNOFF PASS, 29 passed, ``record`` among them
+   * - ``ecmp_top``
+     - 00:30:12, 01:42:29
+     - SIGNOFF PASS, 30 passed, ``record`` and ``levels`` among them
+
+Figures
+~~~~~~~
+
+Timing is at the slow corner with 5% on-chip variation, hold the worst
+of all corners, and power at the typical corner on the testbench's
+workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ecmp_slice``
+     - ``ecmp_top``
+     - Flat
+   * - Setup, all modes (ps)
+     - +20.0
+     - +11.3
+     - +2.6
+   * - Hold (ps)
+     - +8.5
+     - +8.3
+     - +8.5
+   * - Static IR drop, VDD and VSS (limit 0.5% and 2.5%)
+     - 0.33%, 0.29%
+     - 1.79%, 1.61%
+     -
+   * - Power (mW)
+     - 128.3
+     - 789.4
+     -
+   * - Die (um2)
+     - 18,547
+     - 143,470
+     -
+   * - Cell area (um2), routed wire (um)
+     - 9,172.4, 441,664
+     - 6,737.2, 718,269
+     -
+   * - Lines and branches covered
+     - 99.6%, 97.9%
+     - 99.3%, 97.0%
+     -
+   * - Mutants caught, all (control)
+     - 90% (100%)
+     - 96.7% (75%)
+     -
+
+The slice's worst setup path is a west input (``west_desc[70]``), and
+its outputs leave +47.0 ps (``east_result[55]``). The top's worst hold path
+is ``west1_desc[0]`` into ``u_slice1`` at the fast corner (+8.3 ps on the
+views, where release 1.1 read +10.0 ps), and flat timing reads the west
+inputs at +15.3 ps of hold. The top's setup rose from +6.1 to +11.3 ps.
+Flat setup fell from +12.1 to +2.6 ps, for the clock cause above.
+
+The excerpts are ``runs/excerpts/release_1_2_record.txt``,
+``runs/excerpts/release_1_2_slice.txt``,
+``runs/excerpts/release_1_2_top.txt`` and
+``runs/excerpts/drc_draws_1_2.txt``.
+
 Release 1.1
 -----------
 
