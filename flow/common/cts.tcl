@@ -1,5 +1,6 @@
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/block_clock.tcl
 read_stage place
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -61,6 +62,21 @@ proc repair_violators {} {
     unset_dont_touch $held
     puts "cts: limits repaired on [llength $nets] nets"
 }
+
+# block clock pins off the tree
+# The tree builder would hang each block's clock pin on whatever branch
+# passes, with an insertion delay of its own, so that branches of long wire
+# and branches of many cells reach different blocks: their arrivals then
+# part by 15 ps between the corners. The pins leave the clock nets here and
+# get a trunk of their own once the tree stands.
+set block_pins [block_clock_pins]
+foreach {pin_name master clock} $block_pins {
+    set iterm [[$block findInst [file dirname $pin_name]] findITerm [file tail $pin_name]]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+}
+puts "cts: [expr {[llength $block_pins] / 3}] block clock pins taken off the clock nets"
 
 set has_blocks [expr {[llength $blocks] > 0}]
 if {$has_blocks} {
@@ -191,87 +207,12 @@ read_timing_constraints
 estimate_parasitics -placement
 report_clock_latency -digits 1 > $reports/latency_before_repair.rpt
 
-# blocks onto the registers' time
-# The tree builder leaves each slice's clock pin off the top's registers
-# by up to 120 ps once the slice's own insertion delay is counted. A chain
-# of clock buffers at each early block's clock pin brings its registers to
-# the mean arrival of the top's registers at the slow corner. The block's
-# views give the mean arrival of its registers from an ideal clock pin,
-# and the view's clock tree paths add what the clock slew at the pin
-# costs.
-proc block_insertion {master clock} {
-    set file [open build/$master/abstract/${master}_slow.clock]
-    set mean ""
-    foreach line [split [read $file] \n] {
-        if {[lindex $line 0] eq $clock} {
-            set mean [lindex $line 1]
-        }
-    }
-    close $file
-    if {$mean eq ""} {
-        error "no mean register arrival of $clock in the slow view of $master"
-    }
-    set file [open build/$master/abstract/${master}_slow.lib]
-    set text [read $file]
-    close $file
-    set slew_cost 0.0
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        if {![regexp "timing_type : $type;\\s*cell_rise\\((\\w+)\\)\\s*.\\s*values\\(\"(\[^\"\]*)\"\\)" $text -> template values]} {
-            error "no $type in the slow view of $master"
-        }
-        set slew_cost [expr {$slew_cost + ([clock_tree_path $text $template $values $::block_clock_slew] \
-            - [clock_tree_path $text $template $values 0.0]) / 2}]
-    }
-    return [expr {$mean + $slew_cost}]
-}
-
-# a clock tree path of a view at a clock slew, between the points of its
-# table
-proc clock_tree_path {text template values slew} {
-    set start [string first "lu_table_template($template)" $text]
-    if {$start < 0 || ![regexp -start $start {index_1\("([^"]*)"\)} $text -> slews]} {
-        error "no template $template in a view"
-    }
-    set slews [split $slews ,]
-    set values [split $values ,]
-    for {set index 1} {$index < [llength $slews] - 1 && [lindex $slews $index] < $slew} {incr index} {}
-    set slew_low [lindex $slews [expr {$index - 1}]]
-    set slew_high [lindex $slews $index]
-    set value_low [lindex $values [expr {$index - 1}]]
-    set value_high [lindex $values $index]
-    return [expr {$value_low + ($value_high - $value_low) * ($slew - $slew_low) / ($slew_high - $slew_low)}]
-}
-
-# arrival at a pin at the slow corner, midway between early and late as
-# the registers' mean is taken
-proc slow_arrival {pin clock} {
-    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        error "no rising arrival of $clock at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2}]
-}
-
-set block_pins {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master in $blocks} {
-        foreach clock $clock_ports {
-            set pin [$inst findITerm $clock]
-            if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-                lappend block_pins [$inst getName]/$clock $master $clock
-            }
-        }
-    }
-}
 # repeaters on the straight way from a point to a load pin, one for each
 # span of wire; the last one stands nearest the point
-proc repeat_along {pins from_x from_y to_x to_y cell name} {
-    global dbu clock_feed_span
-    set span [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
-    set count [expr {max(0, int(ceil($span / $clock_feed_span)) - 1)}]
+proc repeat_along {pins from_x from_y to_x to_y cell name span} {
+    global dbu
+    set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+    set count [expr {max(0, int(ceil($length / $span)) - 1)}]
     for {set index $count} {$index >= 1} {incr index -1} {
         set share [expr {$index / double($count + 1)}]
         set x [expr {($from_x + ($to_x - $from_x) * $share) / double($dbu)}]
@@ -283,144 +224,241 @@ proc repeat_along {pins from_x from_y to_x to_y cell name} {
     return $count
 }
 
-# A net left without loads, and the buffers that drove only it, go.
-proc remove_unloaded {net} {
-    global block
-    while {$net ne "NULL"} {
-        set loads 0
+# block clock trunks
+# The tree reaches the level's registers alone. Each clock's trunk to the
+# block pins starts at the net of the tree's root buffer. A head buffer
+# stands at the middle of the block pins, fed along the straight way, and
+# a trunk buffer at each block pin drives the pin and the next trunk
+# buffer on the same side, above or below the middle. Every block's clock
+# thus passes the same kinds of stage: the root, the feed, the head, the
+# trunk buffers up to its own, and a short chain at its pin; what the
+# trunk buffers between blocks add, the chains of the nearer blocks make
+# up with cells of about the same mix of cell and wire delay. The level's
+# register tree hangs from the head as well, behind a delay line that
+# makes up for the blocks' own trees.
+proc root_clock_net {clock} {
+    global block clock_root_buffer
+    set net [[$block findBTerm $clock] getNet]
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set loads {}
         foreach pin [$net getITerms] {
             if {[$pin isInputSignal]} {
-                incr loads
+                lappend loads $pin
             }
         }
-        if {$loads || [llength [$net getBTerms]]} {
-            return
+        if {[llength $loads] != 1} {
+            break
         }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return
-        }
-        set inst [$driver getInst]
+        set inst [[lindex $loads 0] getInst]
         if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-            return
+            break
         }
-        set above [[$inst findITerm A] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        set net $above
+        set net [[$inst findITerm Y] getNet]
+        if {[[$inst getMaster] getName] eq $clock_root_buffer} {
+            return $net
+        }
     }
+    error "no root buffer of the $clock tree found"
 }
 
-# A block whose clock pin the tree reaches too late is hung from the
-# clock port's own net instead, by a buffer at its pin and repeaters on
-# the way there, and is then delayed to its time like the others.
-# The port drives one strong buffer, so that the repeaters hung on it do
-# not slow the whole tree.
-proc clock_spine {clock} {
-    global block clock_root_buffer
-    if {[info exists ::spines($clock)]} {
-        return $::spines($clock)
-    }
-    set bterm [$block findBTerm $clock]
-    set location [centre [[lindex [$bterm getBPins] 0] getBBox]]
-    set buffer [insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [[$bterm getNet] getName]] \
-        -location [lmap value $location {expr {$value / double($::dbu)}}] -buffer_name ${clock}_spine -net_name ${clock}_spine]
-    set ::spines($clock) [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
-    return $::spines($clock)
-}
-
-proc tap_earlier {pin_name clock target} {
-    global block block_clock_buffer clock_feed_buffer
-    lassign [split $pin_name /] inst_name pin_term
-    set iterm [[$block findInst $inst_name] findITerm $pin_term]
-    set tap [clock_spine $clock]
-    set old [$iterm getNet]
-    if {$tap eq $old} {
-        return 0
-    }
-    $iterm disconnect
-    remove_unloaded $old
-    set driver [$tap getFirstOutput]
-    if {$driver eq "NULL"} {
-        set from [centre [[lindex [[lindex [$tap getBTerms] 0] getBPins] 0] getBBox]]
-    } else {
-        set from [centre [[$driver getInst] getBBox]]
-    }
-    set to [centre [$iterm getBBox]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $block_clock_buffer] ${inst_name}_clock_tap]
-    set net [odb::dbNet_create $block ${inst_name}_clock_tap]
+proc new_clock_buffer {name cell location input_net} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $tap
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation {*}$to
-    $buffer setPlacementStatus PLACED
-    estimate_parasitics -placement
-    set repeaters [repeat_along [list [get_pins [$buffer getName]/A]] {*}$from {*}$to $clock_feed_buffer ${inst_name}_clock_feed]
-    puts "cts: $pin_name hung from [$tap getName] with $repeaters repeaters"
-    return 1
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $net
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    return $inst
 }
 
-proc align_blocks {block_pins} {
-    global block block_clock_buffer block_clock_trim_buffers dbu
-    set moved 0
-    foreach {pin_name master clock} $block_pins {
-        set target [expr {[mean_clock_arrival $clock slow] - [block_insertion $master $clock]}]
-        if {[slow_arrival [get_pins $pin_name] $clock] > $target + 10.0} {
-            incr moved [tap_earlier $pin_name $clock $target]
-        }
-    }
-    if {$moved} {
-        detailed_placement
-        estimate_parasitics -placement
-    }
-    foreach {pin_name master clock} $block_pins {
-        set insertion [block_insertion $master $clock]
-        set target [expr {[mean_clock_arrival $clock slow] - $insertion}]
-        set pin [get_pins $pin_name]
-        set arrival [slow_arrival $pin $clock]
-        set first $arrival
-        set added 0
-        set step ""
-        while {$target - $arrival > ($step eq "" ? 10.0 : $step / 2)} {
-            set location [centre [[[$block findInst [file dirname $pin_name]] findITerm $clock] getBBox]]
-            set location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
-            set last [insert_buffer -buffer_cell $block_clock_buffer -load_pins $pin -location $location \
-                -buffer_name block_clock_delay -net_name block_clock_delay]
-            estimate_parasitics -placement
-            set before $arrival
-            set arrival [slow_arrival $pin $clock]
-            set step [expr {$arrival - $before}]
-            incr added
-            if {$step <= 0 || $added > 40} {
-                error "the chain at $pin_name does not delay its clock"
+proc build_block_trunks {block_pins} {
+    global block block_trunk_buffer block_trunk_span clock_feed_buffer clock_feed_span register_tree_pins
+    foreach clock [lsort -unique [lmap {pin_name master clock} $block_pins {set clock}]] {
+        set pins {}
+        foreach {pin_name master pin_clock} $block_pins {
+            if {$pin_clock eq $clock} {
+                lappend pins $pin_name [centre [[[$block findInst [file dirname $pin_name]] findITerm $clock] getBBox]]
             }
         }
-        # One buffer is a step of about 23 ps, so the last one of the chain
-        # takes the size that brings the pin nearest its aim.
-        if {$added} {
-            set best_cell $block_clock_buffer
-            set best_error [expr {abs($target - $arrival)}]
-            foreach cell $block_clock_trim_buffers {
-                replace_cell $last [get_lib_cells */$cell]
-                estimate_parasitics -placement
-                set error [expr {abs($target - [slow_arrival $pin $clock])}]
-                if {$error < $best_error} {
-                    set best_cell $cell
-                    set best_error $error
+        set middle_x [expr {round([tcl::mathop::+ {*}[lmap {name at} $pins {lindex $at 0}]] / ([llength $pins] / 2.0))}]
+        set middle_y [expr {round([tcl::mathop::+ {*}[lmap {name at} $pins {lindex $at 1}]] / ([llength $pins] / 2.0))}]
+        set root [root_clock_net $clock]
+        set tree_pins {}
+        foreach pin [$root getITerms] {
+            if {[$pin isInputSignal]} {
+                lappend tree_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
+            }
+        }
+        dict set register_tree_pins $clock $tree_pins
+        set from [centre [[[$root getFirstOutput] getInst] getBBox]]
+        set head [new_clock_buffer block_clock_${clock}_head $block_trunk_buffer [list $middle_x $middle_y] $root]
+        estimate_parasitics -placement
+        set feeds [repeat_along [list [get_pins [$head getName]/A]] {*}$from $middle_x $middle_y \
+            $clock_feed_buffer block_clock_${clock}_feed $clock_feed_span]
+        # The register tree hangs from the head too, so that a path
+        # between a block and the level's registers shares the root, the
+        # feed and the head, and the timer takes their spread between the
+        # corners' early and late times back out.
+        set head_net [[$head findITerm Y] getNet]
+        foreach name $tree_pins {
+            set pin [[$block findInst [file dirname $name]] findITerm [file tail $name]]
+            $pin disconnect
+            $pin connect $head_net
+        }
+        puts [format "cts: %s trunk from %s, head at %.1f %.1f um, %d feed repeaters, %d tree buffers behind the head" \
+            $clock [$root getName] [expr {$middle_x / double($::dbu)}] [expr {$middle_y / double($::dbu)}] $feeds \
+            [llength $tree_pins]]
+        # the two sides, nearest pin first
+        foreach side {up down} {
+            set side_pins {}
+            foreach {name at} $pins {
+                lassign $at x y
+                if {($side eq "up") == ($y >= $middle_y)} {
+                    lappend side_pins [list $name $x $y [expr {abs($x - $middle_x) + abs($y - $middle_y)}]]
                 }
             }
-            replace_cell $last [get_lib_cells */$best_cell]
-            estimate_parasitics -placement
-            set arrival [slow_arrival $pin $clock]
+            set previous $head
+            set index 0
+            foreach entry [lsort -real -index 3 $side_pins] {
+                lassign $entry name x y
+                set node [new_clock_buffer block_clock_${clock}_${side}_$index $block_trunk_buffer [list $x $y] \
+                    [[$previous findITerm Y] getNet]]
+                [[$block findInst [file dirname $name]] findITerm $clock] connect [[$node findITerm Y] getNet]
+                estimate_parasitics -placement
+                lassign [centre [$previous getBBox]] from_x from_y
+                set repeaters [repeat_along [list [get_pins [$node getName]/A]] $from_x $from_y $x $y \
+                    $block_trunk_buffer block_clock_${clock}_${side}_${index}_repeater $block_trunk_span]
+                puts "cts: $name on trunk buffer [$node getName] with $repeaters repeaters before it"
+                set previous $node
+                incr index
+            }
         }
-        puts [format "cts: %s from %.1f to %.1f ps with %d buffers, aim %.1f ps (insertion %.1f ps)" \
-            $pin_name $first $arrival $added $target $insertion]
     }
     detailed_placement
     estimate_parasitics -placement
+}
+
+proc slow_errors {errors block_pins clock} {
+    set values {}
+    foreach {pin_name master pin_clock} $block_pins {
+        if {$pin_clock eq $clock} {
+            lappend values [dict get $errors $pin_name slow]
+        }
+    }
+    return $values
+}
+
+proc mean_error {errors pin_name} {
+    return [expr {([dict get $errors $pin_name slow] + [dict get $errors $pin_name fast]) / 2}]
+}
+
+# A line of buffers inserted before the given loads, at one place; it
+# grows while the test on the errors holds.
+proc grow_line {block_pins aims clock loads location name test refresh} {
+    global block block_clock_buffer
+    set errors [block_clock_errors $block_pins $aims]
+    set count 0
+    while {[apply $test [slow_errors $errors $block_pins $clock]]} {
+        set before [slow_errors $errors $block_pins $clock]
+        insert_buffer -buffer_cell $block_clock_buffer -load_pins [get_pins $loads] -location $location \
+            -buffer_name $name -net_name $name
+        estimate_parasitics -placement
+        if {$refresh} {
+            set aims [block_clock_aims $block_pins [block_clock_references]]
+        }
+        set errors [block_clock_errors $block_pins $aims]
+        if {[slow_errors $errors $block_pins $clock] eq $before || [incr count] > 40} {
+            error "the line $name does not move the block clocks"
+        }
+    }
+    return $count
+}
+
+# The trunk is aimed in four steps at both corners. The line at the root
+# of the register tree takes buffers while the latest block pin is late by
+# more than half a buffer at the slow corner; the line after the head,
+# while every block pin is early by more than one and a half; each pin's
+# chain, while the mean of its two corners' errors is more than half a
+# buffer early; last, every cell of the lines and the trunk takes the
+# threshold voltage that lowers the largest error, one cell at a time.
+proc aim_block_trunks {block_pins} {
+    global block block_clock_buffer dbu register_tree_pins
+    set references {}
+    dict for {clock tree_pins} $register_tree_pins {
+        dict set references $clock [lindex $tree_pins 0]
+    }
+    set aims [block_clock_aims $block_pins $references]
+    set errors [block_clock_errors $block_pins $aims]
+    puts "cts: block clocks early by [format_errors $errors] ps (slow/fast) before the aim"
+    foreach clock [dict keys $register_tree_pins] {
+        set tree_pins [dict get $register_tree_pins $clock]
+        set location [lmap value [centre [[$block findInst [file dirname [lindex $tree_pins 0]]] getBBox]] {
+            expr {$value / double($dbu)}
+        }]
+        set count [grow_line $block_pins $aims $clock $tree_pins $location block_clock_${clock}_register \
+            {{errors} {expr {[tcl::mathfunc::min 0 {*}$errors] < -8.0}}} 1]
+        puts "cts: $clock register tree behind a line of $count buffers"
+        # The line's last buffer drives the tree's first buffers from
+        # another place than the root did, so the level's mean is taken
+        # again, and the line's end is the reference from here on.
+        set aims [block_clock_aims $block_pins [block_clock_references]]
+        set head [$block findInst block_clock_${clock}_head]
+        set location [lmap value [centre [$head getBBox]] {expr {$value / double($dbu)}}]
+        set loads {}
+        foreach pin [[[$head findITerm Y] getNet] getITerms] {
+            if {[$pin isInputSignal]} {
+                lappend loads [[$pin getInst] getName]/[[$pin getMTerm] getName]
+            }
+        }
+        set count [grow_line $block_pins $aims $clock $loads $location block_clock_${clock}_line \
+            {{errors} {expr {[tcl::mathfunc::min {*}$errors] > 25.0}}} 0]
+        puts "cts: $clock trunk behind a line of $count buffers"
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set errors [block_clock_errors $block_pins $aims]
+    foreach {pin_name master clock} $block_pins {
+        set location [lmap value [centre [[[$block findInst [file dirname $pin_name]] findITerm $clock] getBBox]] {
+            expr {$value / double($dbu)}
+        }]
+        set added 0
+        while {[mean_error $errors $pin_name] > 7.0} {
+            set before [mean_error $errors $pin_name]
+            insert_buffer -buffer_cell $block_clock_buffer -load_pins [get_pins $pin_name] -location $location \
+                -buffer_name block_clock_${clock}_chain -net_name block_clock_${clock}_chain
+            estimate_parasitics -placement
+            set errors [block_clock_errors $block_pins $aims]
+            if {[mean_error $errors $pin_name] >= $before || [incr added] > 20} {
+                error "the chain at $pin_name does not delay its clock"
+            }
+        }
+        puts "cts: $pin_name chain of $added buffers"
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set errors [block_clock_errors $block_pins $aims]
+    puts "cts: block clocks early by [format_errors $errors] ps (slow/fast) after the lines and chains"
+    set changes [tune_block_clock_flavours $block_pins $aims [block_clock_cells]]
+    set errors [block_clock_errors $block_pins $aims]
+    puts "cts: $changes trunk cells took another threshold voltage"
+    puts "cts: block clocks early by [format_errors $errors] ps (slow/fast), worst [format %.1f [lindex [error_score $errors] 0]] ps"
+    set flavours {}
+    foreach name [block_clock_cells] {
+        dict incr flavours [[[$block findInst $name] getMaster] getName]
+    }
+    puts "cts: trunk cells [join [lsort -stride 2 $flavours] {, }]"
+    # Repair and legalizing after this would move the trunk's cells off
+    # the places that the aim was timed at.
+    foreach name [block_clock_cells] {
+        [$block findInst $name] setPlacementStatus FIRM
+    }
     read_timing_constraints
     estimate_parasitics -placement
+    foreach corner $::block_clock_corners {
+        puts [format "cts: mean arrival of the registers at the %s corner %.1f ps" $corner [mean_clock_arrival core_clk $corner]]
+    }
 }
 
 # clock ports far from their trees
@@ -441,7 +479,7 @@ if {[info exists clock_feed_span]} {
         lassign [centre [$load getBBox]] load_x load_y
         set span [expr {(abs($load_x - $port_x) + abs($load_y - $port_y)) / double($dbu)}]
         set pins [list [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
-        set count [repeat_along $pins $port_x $port_y $load_x $load_y $clock_feed_buffer ${clock}_feed]
+        set count [repeat_along $pins $port_x $port_y $load_x $load_y $clock_feed_buffer ${clock}_feed $clock_feed_span]
         if {$count > 0} {
             puts [format "cts: %s runs %.1f um to its tree, %d repeaters" $clock $span $count]
         }
@@ -451,7 +489,8 @@ if {[info exists clock_feed_span]} {
 }
 
 if {[llength $block_pins]} {
-    align_blocks $block_pins
+    build_block_trunks $block_pins
+    aim_block_trunks $block_pins
     report_clock_latency -digits 1 > $reports/latency_blocks_aligned.rpt
 }
 

@@ -1,6 +1,7 @@
 set corners {slow fast}
 set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/block_clock.tcl
 read_stage route
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -42,6 +43,24 @@ proc corner_figures {} {
 # The flow times the merged mode, so every mode is covered at both
 # corners in this one session.
 extract_routes
+
+# block clocks on the routed wires
+# The clock tree stage aimed the blocks' clock trunk on estimated wires.
+# On the routed ones each of its cells takes the threshold voltage that
+# brings the blocks nearest the level's registers at both corners; that
+# keeps every footprint and wire.
+set aim_changes 0
+if {$has_blocks} {
+    set block_pins [block_clock_pins]
+    set aims [block_clock_aims $block_pins [block_clock_references]]
+    set errors [block_clock_errors $block_pins $aims]
+    puts "eco: block clocks early by [format_errors $errors] ps (slow/fast) on the routed wires"
+    set aim_changes [tune_block_clock_flavours $block_pins $aims [block_clock_cells]]
+    set errors [block_clock_errors $block_pins $aims]
+    puts "eco: $aim_changes trunk cells took another threshold voltage"
+    puts "eco: block clocks early by [format_errors $errors] ps (slow/fast), worst [format %.1f [lindex [error_score $errors] 0]] ps"
+    read_timing_constraints
+}
 set routed_figures [corner_figures]
 set routed_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set routed_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -228,7 +247,7 @@ puts "eco: [llength $edge_chains] buffer chains between slice and top pins, $spa
 # The routed database goes on unchanged, byte for byte, so the stages
 # after this one see the same layout. The copies take the time of the
 # copy, or make would take them as older than the stage's inputs.
-if {![llength $failing] && !$spare} {
+if {![llength $failing] && !$spare && !$aim_changes} {
     puts "eco: no failing endpoint, the routed database is copied through"
     foreach suffix {odb def} {
         file copy -force [stage_dir route]/$level.$suffix $reports/$level.$suffix

@@ -61,8 +61,9 @@ set place_density 0.65
 set hold_scan_enable_tree 1
 
 # clock tree and repair
-# The tree counts each slice's insertion delay from its timing view, so
-# the slices' registers and the band's are balanced.
+# The tree reaches the top's registers; the slices' clock pins get a trunk
+# of their own (flow/common/cts.tcl), aimed at both corners so that the
+# slices' registers and the band's are balanced.
 set clock_ports {core_clk fabric_clk}
 set clock_layer M5
 set clock_min_layer M4
@@ -70,11 +71,21 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set macro_clock_pins {}
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
+# The delay line and the chains are of one cell, and every cell of the
+# trunk may take any of the three threshold voltages: SLVT is 1.63 times
+# slower at the slow corner than at the fast one, LVT 1.76 and RVT 1.93,
+# which lets the trunk follow the slices' own tree (1.58) and the top's.
 set block_clock_buffer BUFx4f_ASAP7_75t_L
-# slices' clock pins see about 15 ps of slew at the slow corner
-set block_clock_slew 15.0
-set block_clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-    BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set block_clock_flavours {SL L R}
+# The trunk buffers stand at the slice pins, 92 um apart, and need no
+# repeater between them: none could stand over a slice. A BUFx4f there
+# gives the 92 um of wire about the mix of cell and wire delay of the
+# chains (1.7 times slower at the slow corner); behind a BUFx12f the
+# wire's delay, equal at both corners, dominated (1.4 to 1.5 times), and
+# the outer slices came out up to 18 ps late at the fast corner once
+# routed.
+set block_trunk_buffer BUFx4f_ASAP7_75t_L
+set block_trunk_span 120
 # fabric_clk enters at the south edge, 265 um from its tree in the band
 set clock_feed_span 80
 set clock_feed_buffer BUFx12f_ASAP7_75t_L
