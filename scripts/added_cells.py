@@ -19,7 +19,7 @@ ADDED = ("repair buffers", "hold buffers", "port buffers")
 SCAN_ENABLE = "scan_en"
 MACROS = ("fakeram7_", "fakeregfile_")
 REPAIR = ("rebuffer", "load_slew", "split", "wire", "max_cap", "max_length", "fanout")
-CLOCK = ("clkbuf", "clkload", "clkinv", "macro_clock_buffer", "delay", "block_clock_delay")
+CLOCK = ("clkbuf", "clkload", "clkinv", "macro_clock_buffer", "delay", "block_clock_")
 FEEDS = re.compile(r".+_(clock_tap|feed\d*|spine\d*)$")
 REPEATERS = re.compile(r"(BUF|HB|INV)")
 CELL_LEFS = [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
@@ -431,9 +431,9 @@ if blocks:
     rows = [(f"{connection}, {name}", [added[stage][1][(connection, name)] for stage in NET_STAGES]) for connection, name in pairs]
     print_table(f"area of the buffers added to {level} by connection (um2)", rows, NET_STAGES, lambda value: f"{value:,.1f}", 34)
     for stage in ("cts", "final"):
-        delays = [name for name in stage_cells[stage] if name.startswith("block_clock_delay")]
-        area = sum(cell_area(stage_cells[stage][name]) for name in delays)
-        print(f"clock tree at {stage}: {len(delays)} block_clock_delay buffers at the slices' clock pins, {area:.1f} um2")
+        trunk = [name for name in stage_cells[stage] if name.startswith("block_clock_")]
+        area = sum(cell_area(stage_cells[stage][name]) for name in trunk)
+        print(f"clock tree at {stage}: {len(trunk)} block_clock_ buffers of the slices' trunk and the register line, {area:.1f} um2")
     sys.exit(0)
 
 # hold buffers of the routed stage by the pins they lead to
