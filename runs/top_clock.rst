@@ -99,3 +99,110 @@ two sides (:doc:`flat_timing` showed -33 ps on that layout). The aim now
 takes the middle of the two clock tree paths, 273 ps, which is within 9 ps
 of the slice's own mean. With it the routed top missed by 1.4 ps
 (:doc:`top_route`).
+
+Release 1.3: a trunk of its own
+-------------------------------
+
+Release 1.2 left the slices' registers 5.3 to 12.2 ps after the top's at
+the slow corner and -13.1 to +2.2 ps off them at the fast one
+(runs/flat_timing.rst, "Release 1.2"). The cause was the tree builder's
+choice of branch: ``u_slice0`` to ``u_slice3`` hung below a BUFx4f whose
+delay is mostly cell, ``u_slice4`` and ``u_slice5`` below two BUFx12f with
+about 40 ps of wire. Cell delay is 1.6 to 2.0 times slower at the slow
+corner than at the fast one, wire delay the same at both, so chains aimed
+at one corner could not hold the other.
+
+The tree stage now builds the way to the slice pins itself
+(flow/common/cts.tcl and flow/common/block_clock.tcl):
+
+1. The six slice pins leave the ``core_clk`` net before the tree is built,
+   and the tree builder reaches the top's registers alone.
+2. A head buffer stands at the middle of the slice pins (127.3, 281.7 um,
+   in the band), fed from the root buffer's net by one BUFx12f repeater.
+   A trunk buffer (BUFx4f) at each slice pin drives the pin and the next
+   trunk buffer on its side, 92 um on: three above the band, three below.
+   No repeater can stand between them, since the way runs over a slice.
+3. The register tree hangs from the head too, behind a delay line of
+   BUFx4f, so that every path between a slice and the top's registers
+   shares the root, the feed and the head.
+4. The aim at both corners: the delay line grows while the latest slice is
+   late by more than 8 ps at the slow corner; each slice pin then takes a
+   chain of BUFx4f while the mean of its two corners' errors is more than
+   7 ps early; last, every cell of the trunk, the line and the chains takes
+   the threshold voltage (SLVT, LVT or RVT) that lowers the largest error
+   of the twelve, one cell at a time. An error is the top's mean register
+   arrival less the slice's mean register arrival, which is the pin's
+   arrival plus the slice view's mean register arrival and what the pin's
+   present clock slew costs on the view's clock tree paths.
+5. The ECO stage aims again on the routed wires, by threshold voltage
+   alone, which keeps every footprint and wire.
+
+The trunk's cells are placed FIRM once aimed, so that repair and
+legalizing do not move them. All figures below are from this session's
+builds on one placement (commit ``cc98213`` and the steps that led to it);
+errors are slow/fast in ps, positive for a slice that is early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Tree stage, largest error
+     - Routed, largest error
+     - Taken
+   * - Trunk from the deepest net that all registers share, no delay
+       line
+     - the slices 125 to 193 ps late at the slow corner: without the
+       slices the register tree is 246 ps deep, against the slices' own
+       230 ps behind their pins
+     - not routed
+     - no
+   * - BUFx12f trunk buffers, delay line at the root
+     - 10.0 (the outer slices +7.8/-8.9 and +10.0/-9.5)
+     - 18.4 (``u_slice5`` -4.3/-18.4)
+     - no: the 92 um segments behind a BUFx12f are 1.4 to 1.5 times
+       slower at the slow corner, the chains 1.7 times
+   * - BUFx12f with a repeater every 32 um
+     - 10.6; the repeaters over a slice were legalized into the channels,
+       and the outer slices came 62 ps later
+     - not routed
+     - no
+   * - BUFx4f trunk buffers, delay line at the root
+     - 2.5
+     - 9.6, after the ECO 2.8
+     - no: ``make level-paths`` read the east outputs 8.1 ps worse on the
+       views than flat (below)
+   * - BUFx4f trunk buffers, register tree behind the head
+     - 3.6
+     - 5.3, after the ECO 3.8
+     - yes
+   * - The same, aimed 1.1/1.7 ps late at the tree stage for what
+       routing added on average
+     - 4.7
+     - 13.7, after the ECO 4.7
+     - no: routing moved each slice by a different amount
+
+Two faults of the first aims were found on the way. The slices' insertion
+was taken with the pin's slew before the chain stood, when a trunk buffer
+drove the pin over its 92 um of wire; the chain's last buffer then
+sharpened the slew, and the view's clock tree paths made the slice up to
+10 ps earlier than aimed. The insertion is now taken at each pin's present
+slew whenever an error is read. The top's mean was also carried from
+before the delay line by the arrival at the first tree buffer, while the
+line's last buffer drives the tree's first buffers from another place than
+the root did; the mean is now measured again once the line stands.
+
+Level paths and the reference register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's port budgets count from ``at_mean_arrival``, the register
+nearest the mean at every corner. On the top with the slices' views that
+is one of the top's own registers; in flat timing, where the slices'
+76,398 registers count as well, it can be a slice's register. With the
+delay line at the root, flat timing took ``u_slice2/u_heavy_list.live[40][16]``,
+whose path shares the feed and the head with the east outputs of the
+other slices: the hold check of ``east5_result[5]`` got 9.8 ps of
+reconvergence pessimism back flat against 3.5 ps on the views, and read
++22.4 ps flat against +14.3 ps on the views. With the register tree behind
+the head, every path between a slice and the top's registers shares those
+stages, and the difference fell to what the two references' arrivals
+differ by (below, and runs/flat_timing.rst, "Release 1.3").

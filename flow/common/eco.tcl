@@ -11,6 +11,7 @@ file mkdir $reports
 set has_blocks [expr {[llength $blocks] > 0}]
 set setup_options [expr {$has_blocks ? "-skip_last_gasp" : ""}]
 set eco_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
+set eco_hold [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 0}]
 
 proc extract_routes {} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -66,7 +67,7 @@ set routed_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set routed_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 set failing {}
 foreach corner_name $corners {
-    foreach {side check limit} [list max setup $eco_margin min hold 0] {
+    foreach {side check limit} [list max setup $eco_margin min hold $eco_hold] {
         foreach {pin slack} [endpoints_under $corner_name $side $limit] {
             lappend failing [list $corner_name $check $pin $slack]
         }
@@ -417,13 +418,62 @@ puts "eco: $swaps cells on paths under the setup margin took a faster threshold 
 # The repair takes the wires off every net that it changes. Hold is
 # repaired only where the edits took it under both the margin and the
 # routed figure, so that ends which the route left just under the margin
-# keep their wires.
+# keep their wires; a level with an ECO hold margin of its own has hold
+# repaired to that margin wherever it is under it.
 global_route -start_incremental
 if {[sta::worst_slack -max] < $eco_margin} {
     repair_timing -setup -setup_margin $eco_margin -skip_placing_again {*}$setup_options
 }
 if {[sta::worst_slack_cmd min] < min($hold_before, $hold_margin * 1e-12)} {
     repair_timing -hold -hold_margin $hold_margin -skip_placing_again
+}
+
+# hold to the level's ECO margin
+# The repair command, given this margin, put 1,431 buffers on the top for
+# 42 endpoints under it. Each such endpoint gets instead one buffer of the
+# hold cell at its own pin, while it stays under the margin at either
+# corner and its setup slack stays above the ECO's setup margin, for up to
+# three rounds.
+proc hold_ends_under {limit} {
+    set ends {}
+    foreach corner_name $::corners {
+        foreach {pin slack} [endpoints_under $corner_name min $limit] {
+            dict set ends $pin 1
+        }
+    }
+    return [dict keys $ends]
+}
+
+set eco_hold_buffers 0
+if {$eco_hold > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    for {set round 1} {$round <= 3} {incr round} {
+        set added 0
+        foreach name [hold_ends_under $eco_hold] {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} {
+                continue
+            }
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+            set buffer [insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin -location $location \
+                -buffer_name hold_eco -net_name hold_eco]
+            set cell [get_cells -quiet [get_full_name $buffer]]
+            if {[llength $cell] != 1} {
+                error "the hold buffer at $name was not found again"
+            }
+            if {[get_property $pin slack_max] < $eco_margin} {
+                remove_buffers $cell
+                continue
+            }
+            incr added
+        }
+        incr eco_hold_buffers $added
+        if {!$added} {
+            break
+        }
+    }
+    puts "eco: $eco_hold_buffers hold buffers at endpoints under the ECO hold margin of $eco_hold ps"
 }
 
 # legalize the changed cells alone

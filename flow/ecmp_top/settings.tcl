@@ -95,6 +95,12 @@ set setup_margin 5
 # mean register arrival, so the top's ECO closes them to 12 ps.
 set eco_setup_margin 12
 set hold_margin 10
+# Sign-off's extraction read the top's hold 1.2 to 1.9 ps below the ECO
+# stage's own (+8.3 against +10.2 ps in release 1.2, +8.9 against +10.1 ps
+# in the first build of release 1.3), so the ECO takes hold to 12 ps
+# where it is less; 43 endpoints were under it.
+set eco_hold_margin 12
+set eco_hold_buffer BUFx2_ASAP7_75t_R
 set scan_enable_fanout 64
 
 # finish
