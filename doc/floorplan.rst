@@ -369,14 +369,17 @@ and M7, and a placement with them missed setup by 189 ps. The die is
 
 Cells that the flow adds on the band's own nets (clock, hold and repair
 buffers) join the region. Port buffers, buffers on the nets to the slices
-and the buffers that delay the slices' clocks are placed outside it. The
-clock pins of ``u_slice2`` and ``u_slice3`` lie on the band's top and
-bottom edges, and the buffers that delay those slices' clocks are inserted
-at the pins. A window of rows 21.6 um wide and 2.16 um high at each of
-these pins is therefore left out of the region, so that the buffers are
-legalized next to their pin. Without it one of them was moved 80 um into
-the next channel after its delay had been measured, and ``u_slice2`` was
-clocked 66 ps late (``runs/top_south_pins.rst``).
+and the cells of the slices' clock trunk are placed outside it. All six
+slice clock pins lie at x = 127.3 um, on the slices' band-facing edges,
+92.1 um apart, and those of ``u_slice2`` and ``u_slice3`` on the band's
+top and bottom edges. The trunk has a buffer at each pin and the chain
+that delays a slice's clock stands at the pin too. A window of rows
+21.6 um wide and 2.16 um high at each of the two band pins is therefore
+left out of the region, so that these cells are legalized next to their
+pin. Without it one of them was moved 80 um into the next channel after
+its delay had been measured, and ``u_slice2`` was clocked 66 ps late
+(``runs/top_south_pins.rst``). The trunk's cells are fixed once the
+tree stage has aimed them (runs/top_clock.rst, "Release 1.3").
 
 Pins
 ~~~~

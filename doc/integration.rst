@@ -180,7 +180,7 @@ flat-timing`` writes into ``build/flat/inputs``. It reports three views:
 * flat: both final netlists with their extraction, across the same pins.
 
 The figures below come from ``make pin-budgets`` on the layouts of
-release 1.2 (commit ``c4f0ca2``, a clean checkout) and are copied from
+release 1.3 (the build of commit ``2a5d638``) and are copied from
 ``build/pin_budgets/table.txt``. The run takes about five minutes at two
 threads, four of them in the two sessions of the slice alone. Every
 figure of the top column rests on the slices' timing views and is an
@@ -206,161 +206,161 @@ macro, so none of them rests on the macros' typical-only views.
      - 465
      - 262
      - +19.5
-     - +11.5
-     - +2.6
+     - +27.2
+     - +28.4
      - +19.2
-     - +13.9
-     - +15.3
+     - +13.6
+     - +10.9
    * - ``east_*``
      - out
      - 545
      - 182
      - +47.1
-     - +83.5
-     - +108.9
+     - +91.6
+     - +92.0
      - +36.7
-     - +14.5
-     - +14.9
+     - +15.3
+     - +17.1
    * - ``cfg_*``
      - in
      - 436
      - 291
      - +41.3
-     - +127.9
-     - +127.9
+     - +121.8
+     - +121.7
      - +22.2
-     - +93.7
-     - +93.8
+     - +98.6
+     - +98.7
    * - ``tbl_*``
      - in
      - 436
      - 291
      - +41.0
-     - +111.8
-     - +111.7
+     - +98.1
+     - +98.0
      - +12.6
-     - +65.6
-     - +65.7
+     - +63.3
+     - +63.4
    * - ``tbl_*``
      - out
      - 436
      - 291
      - +65.9
-     - +180.1
-     - +180.5
+     - +196.5
+     - +196.6
      - +50.1
-     - +32.5
-     - +32.7
+     - +32.1
+     - +32.2
    * - ``ivl_*``
      - in
      - 436
      - 291
      - +42.5
-     - +139.4
-     - +139.4
+     - +141.5
+     - +141.5
      - +20.2
-     - +95.8
-     - +95.8
+     - +95.6
+     - +95.7
    * - ``link_*``
      - in
      - 436
      - 291
      - +39.1
-     - +98.9
-     - +98.8
+     - +110.6
+     - +110.6
      - +12.0
-     - +92.5
-     - +92.5
+     - +93.7
+     - +93.8
    * - ``link_*``
      - out
      - 436
      - 291
      - +57.4
-     - +79.5
-     - +80.2
+     - +71.7
+     - +72.1
      - +65.0
-     - +49.3
-     - +49.7
+     - +47.1
+     - +47.4
    * - ``list_*``
      - in
      - 436
      - 291
      - +49.8
-     - +181.7
-     - +181.7
+     - +185.9
+     - +185.8
      - +21.7
-     - +68.7
-     - +68.7
+     - +77.2
+     - +77.3
    * - ``list_*``
      - out
      - 436
      - 291
      - +71.3
-     - +128.2
-     - +128.8
+     - +134.2
+     - +134.7
      - +57.1
-     - +33.3
-     - +33.1
+     - +54.2
+     - +54.4
    * - ``move_*``
      - in
      - 436
      - 291
      - +39.2
-     - +121.2
-     - +121.1
+     - +118.2
+     - +118.1
      - +22.1
-     - +86.7
-     - +86.8
+     - +90.0
+     - +90.1
    * - ``move_*``
      - out
      - 436
      - 291
      - +94.8
-     - +136.0
-     - +136.2
+     - +157.3
+     - +157.4
      - +45.4
-     - +54.1
-     - +54.2
+     - +35.1
+     - +35.1
    * - ``bist_*``
      - in
      - 436, ``bist_mode`` 476 (436 + 40)
      - 291, ``bist_mode`` 251
      - +47.5
-     - +91.1
-     - +91.0
+     - +105.0
+     - +104.9
      - +14.7
-     - +112.4
-     - +112.5
+     - +108.7
+     - +108.8
    * - ``bist_*``
      - out
      - 436
      - 291
      - +78.8
-     - +111.4
-     - +111.5
+     - +128.8
+     - +129.0
      - +56.1
-     - +52.5
-     - +52.6
+     - +47.3
+     - +47.5
    * - ``scan_*``
      - in
      - 476 (436 + 40)
      - 251
      - +8,721.5
-     - +8,089.6
-     - +8,080.8
+     - +8,049.9
+     - +8,051.0
      - +15.2
-     - +19.9
-     - +21.3
+     - +34.5
+     - +31.8
    * - ``scan_*``
      - out
      - 476 (436 + 40)
      - 251
      - +8,717.3
-     - +7,733.7
-     - +7,774.2
+     - +7,738.5
+     - +7,738.9
      - +52.1
-     - +75.2
-     - +66.5
+     - +60.7
+     - +68.8
    * - ``core_clk``
      - in
      - clock
@@ -376,11 +376,11 @@ macro, so none of them rests on the macros' typical-only views.
      - 436
      - 291
      - +62.8
-     - +194.0
-     - +194.0
+     - +239.7
+     - +239.6
      - +33.8
-     - +116.2
-     - +116.3
+     - +101.4
+     - +101.5
 
 The slice column counts only the part inside the slice, against the
 budget inside it. The top and flat columns count the whole path from a
@@ -398,17 +398,17 @@ large setup figures. The worst slack of the group is therefore that of
 ``scan_in`` and ``scan_out``.
 
 Every group meets setup and hold flat and on the views. The west inputs
-have the smallest margins, +2.6 ps of setup flat at
-``u_slice4/west_desc[104]``, which the top reads at +11.5 ps on the views.
-The 8.9 ps between the two follow from the clock: on the routed layout
-the slices' registers arrive 5 to 12 ps after the top's at the slow
-corner, and the flat reference, which the slices' registers dominate,
-moves 8.4 ps later than the top's own (runs/flat_timing.rst, section
-"Release 1.2"). Setup of the other groups reads the same flat and on the
-views to 0.7 ps, except for the east outputs, which the views read
-25.4 ps lower (+83.5 against +108.9 ps), and the scan pins. Hold at
-the fast corner reads the west inputs 1.4 ps lower on the views than
-flat, and the east outputs 0.4 ps lower.
+have the smallest setup margin in the slice alone (+19.5 ps) and the
+smallest hold margin flat, +10.9 ps at ``u_slice5/west_desc[20]``, which
+the top reads at +13.6 ps on the views. The slices' registers now arrive
+within 3.8 ps of the top's at both corners (runs/flat_timing.rst, section
+"Release 1.3"), so setup of every group reads the same flat and on the
+views to 1.2 ps (the west inputs +27.2 against +28.4 ps, against +11.5
+and +2.6 ps in release 1.2), except for the scan pins. Hold at the fast
+corner reads the west inputs 2.7 ps higher on the views than flat, and
+the east outputs 1.8 ps lower: flat timing takes a slice's register as the
+reference of the port budgets, which arrives a little earlier than the
+top's own reference at the fast corner.
 
 The top and flat columns are timed by the layout tool. The east paths
 there end at the top's east pins, whose output delays count from a

@@ -276,19 +276,24 @@ synchronous, because the ASAP7 scan flop has no asynchronous reset. The
 core reset is registered at the top and again at each slice, so the slices
 leave reset in the same cycle.
 
-The top's clock tree brings each slice's clock pin to the mean arrival
-at the top's registers at the slow corner, less the mean arrival of the
-slice's own registers after its pin, so that the two means coincide. The
-slice's flow writes that mean beside its timing views for each corner,
-from a pin with no slew (226.9 ps at the slow corner and 143.5 ps at the
-fast one in the build of release 1.2). The top adds what the pin's clock
-slew of about 15 ps costs, which the view's clock tree paths give
-(4.4 ps), and aims at 231.3 ps. The chain of buffers that delays a pin
-ends in the buffer size that brings the pin nearest its aim. Each slice's
-clock pin is at the middle of its band-facing edge. The aim holds at the
-slow corner only: at the fast one a slice whose branch of the tree
-carries more wire arrives up to 15 ps later than the others
-(runs/flat_timing.rst, section "Release 1.2").
+The top's clock brings each slice's registers to the mean arrival of the
+top's own registers at both corners. The slice's flow writes the mean
+arrival of its registers after its pin beside its timing views for each
+corner, from a pin with no slew (226.9 ps at the slow corner and 143.5 ps
+at the fast one), and the top adds what the pin's present clock slew costs
+on the view's clock tree paths. The slices' clock pins are not on the
+top's tree: each clock pin is at the middle of its slice's band-facing
+edge, all six at the same x, and a trunk of its own reaches them. A head
+buffer at the middle of the six pins, fed from the root buffer, drives a
+trunk buffer at each pin, one after the other above and below the band,
+and the top's register tree hangs from the same head behind a delay line
+that makes up for the slices' own trees. A chain at each pin and the
+threshold voltage of every cell of the trunk, the line and the chains
+bring every slice's mean within 5 ps of the top's at both corners: within
+3.8 ps by ``make clock-table`` in the build of release 1.3
+(runs/flat_timing.rst, section "Release 1.3"). The layout flow aims on
+estimated wires at the clock tree stage and again on the routed wires in
+its ECO stage.
 
 Within the slice, the west and east port registers arrive with the
 slice's mean. The tree builder balances them with the rest, and its skew

@@ -937,3 +937,137 @@ inputs at +12.8 ps on the views against +15.3 ps flat, the east outputs at
 on the views than flat (+13.3 against +2.6 ps on ``west4_desc[104]``),
 because the slices' registers arrive 5 to 12 ps after the reference at
 the slow corner.
+
+Release 1.3
+-----------
+
+The top's clock reaches the slices by a trunk of its own, aimed at both
+corners (runs/top_clock.rst, "Release 1.3"). Figures from ``make
+flat-timing``, ``make clock-table``, ``make level-paths`` and ``make
+clock-paths`` on the build of commit ``2a5d638``; the build of
+``cc98213``, before the top's ECO hold margin, gave the same figures.
+
+.. list-table:: Clock path to each slice pin, release 1.3, ps at slow/fast
+   :header-rows: 1
+
+   * - Slice
+     - Stages from the root
+     - Chain at the pin
+     - Cells
+     - Wire
+     - Pin
+     - Lead of the top's registers
+   * - ``u_slice0``
+     - BUFx16f, BUFx12f SLVT (feed), BUFx4f RVT (head), 3 BUFx4f (trunk)
+     - none
+     - 203.0/100.8
+     - 49.0/41.8
+     - 252.0/142.5
+     - +2.5/+1.9
+   * - ``u_slice1``
+     - the same, 2 BUFx4f (trunk)
+     - BUFx4f SLVT, BUFx4f RVT
+     - 218.2/109.1
+     - 39.1/32.5
+     - 257.4/141.3
+     - -2.8/+3.1
+   * - ``u_slice2``
+     - the same, 1 BUFx4f (trunk)
+     - 4 BUFx4f LVT, 1 RVT
+     - 225.3/116.8
+     - 30.4/24.2
+     - 255.9/141.0
+     - -0.6/+3.7
+   * - ``u_slice3``
+     - the same, 1 BUFx4f (trunk)
+     - 4 BUFx4f LVT, 1 SLVT
+     - 223.1/116.7
+     - 32.2/25.9
+     - 255.5/142.6
+     - -0.1/+2.1
+   * - ``u_slice4``
+     - the same, 2 BUFx4f (trunk)
+     - BUFx4f LVT, BUFx4f SLVT
+     - 214.3/107.8
+     - 41.5/34.8
+     - 255.8/142.4
+     - -0.1/+2.3
+   * - ``u_slice5``
+     - the same, 3 BUFx4f (trunk)
+     - none
+     - 201.2/100.4
+     - 49.7/42.4
+     - 250.9/142.7
+     - +3.8/+1.7
+
+The lead is the top's mean register arrival (485.6 ps slow, 289.8 ps fast)
+less the slice's mean from ``make clock-table``; positive where the slice's
+registers arrive first. Every slice is within 3.8 ps at both corners. The
+outer slices carry 49 ps of wire and no chain, the inner ones 30 ps of
+wire and five chain buffers, and the paths' ratios of slow to fast delay
+lie between 1.76 and 1.82.
+
+.. list-table:: The top's tree, releases 1.2 and 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Mean arrival at the top's 7,430 registers, slow/fast (ps)
+     - 509.6/313.2
+     - 485.6/289.8
+   * - Buffers of both clock trees, trunk, lines and chains included
+     - 302
+     - 250
+   * - Buffer, inverter and clock gate stages from ``core_clk`` to a top
+       register, mean
+     - 13.4 (13 to 15)
+     - 19.0 (18 to 20)
+   * - Spread of the slices' leads, slow/fast (ps)
+     - 6.9/15.3
+     - 6.6/2.0
+   * - Flat setup, slow corner, func and mbist
+     - +2.6 ps
+     - +15.1 ps
+   * - Flat hold, fast corner
+     - +8.5 ps
+     - +8.5 ps (inside the slices, as before)
+
+The insertion delay fell by 24 ps, and the tree has 52 fewer buffers, but
+a top register now sits 5.6 stages deeper on average: the register tree's
+delay line has 11 BUFx4f, where the tree builder had made its own branches
+slower. The stage count was taken with a script that walks the final
+database from the clock port (this session; it is not a make target).
+
+``make level-paths`` at the fast corner reads the worst paths across the
+slices' edges within 3 ps of flat on neither side, by a small margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge, hold at the fast corner
+     - Flat
+     - Top on the views
+     - Slice alone
+   * - West, ``west5_desc[20]`` into ``u_slice5``
+     - +10.9 ps
+     - +14.1 ps
+     - +19.9 ps
+   * - East, ``u_slice0/east_result[39]`` to ``east0_result[39]``
+     - +17.1 ps
+     - +12.9 ps
+     - +29.6 ps
+
+Both gaps are the reference register of the port budgets. Flat timing
+takes the register nearest the mean of all 83,828 registers, which is
+``u_slice4/u_interval_flags.g_bank[44].bits_q[13]``; the top on the views
+takes ``u_move_engine.move_count[10]``, nearest the mean of its own 7,430.
+The slices lead by 1.7 to 3.7 ps at the fast corner, so the flat mean is
+2.3 ps earlier than the top's, and the flat reference arrives 3.3 ps
+earlier (early arrival, west inputs) and 4.2 ps earlier (late arrival,
+east outputs) than the top's. Reconvergence pessimism is the same in both
+(0 and 9.5 ps). The views thus read the west inputs 3.2 ps better than
+flat and the east outputs 4.2 ps worse. The ECO stage's aim by threshold
+voltage could not bring the fast corner nearer without taking the slow
+one past 3.8 ps, since a change of threshold voltage moves a BUFx4f about
+three times as much at the slow corner as at the fast one.
