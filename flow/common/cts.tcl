@@ -218,7 +218,7 @@ proc repeat_along {pins from_x from_y to_x to_y cell name span} {
         set x [expr {($from_x + ($to_x - $from_x) * $share) / double($dbu)}]
         set y [expr {($from_y + ($to_y - $from_y) * $share) / double($dbu)}]
         set repeater [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
-            -buffer_name $name -net_name $name]
+            -buffer_name $name -net_name ${name}_net]
         set pins [list [get_pins [get_full_name $repeater]/A]]
     }
     return $count
@@ -261,10 +261,12 @@ proc root_clock_net {clock} {
     error "no root buffer of the $clock tree found"
 }
 
+# A net takes another name than its driver: the netlist that sign-off
+# reads may not give a wire and a cell the same name.
 proc new_clock_buffer {name cell location input_net} {
     global block
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm Y] connect $net
@@ -363,7 +365,7 @@ proc grow_line {block_pins aims clock loads location name test refresh} {
     while {[apply $test [slow_errors $errors $block_pins $clock]]} {
         set before [slow_errors $errors $block_pins $clock]
         insert_buffer -buffer_cell $block_clock_buffer -load_pins [get_pins $loads] -location $location \
-            -buffer_name $name -net_name $name
+            -buffer_name $name -net_name ${name}_net
         estimate_parasitics -placement
         if {$refresh} {
             set aims [block_clock_aims $block_pins [block_clock_references]]
@@ -427,7 +429,7 @@ proc aim_block_trunks {block_pins} {
         while {[mean_error $errors $pin_name] > 7.0} {
             set before [mean_error $errors $pin_name]
             insert_buffer -buffer_cell $block_clock_buffer -load_pins [get_pins $pin_name] -location $location \
-                -buffer_name block_clock_${clock}_chain -net_name block_clock_${clock}_chain
+                -buffer_name block_clock_${clock}_chain -net_name block_clock_${clock}_chain_net
             estimate_parasitics -placement
             set errors [block_clock_errors $block_pins $aims]
             if {[mean_error $errors $pin_name] >= $before || [incr added] > 20} {

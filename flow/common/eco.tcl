@@ -457,7 +457,7 @@ if {$eco_hold > 0} {
             set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
             set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
             set buffer [insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin -location $location \
-                -buffer_name hold_eco -net_name hold_eco]
+                -buffer_name hold_eco -net_name hold_eco_net]
             set cell [get_cells -quiet [get_full_name $buffer]]
             if {[llength $cell] != 1} {
                 error "the hold buffer at $name was not found again"

@@ -30,3 +30,20 @@ if {[report_single_cut_vias final]} {
 if {$unplaced || $unpowered} {
     error "cells unplaced or supply pins open"
 }
+
+# A net may not take a cell's name: the netlist that sign-off reads would
+# hold a wire and a cell of one name, which its reader refuses.
+set cell_names [dict create]
+foreach inst [$block getInsts] {
+    dict set cell_names [$inst getName] 1
+}
+set clashes {}
+foreach net [$block getNets] {
+    if {[dict exists $cell_names [$net getName]]} {
+        lappend clashes [$net getName]
+    }
+}
+puts "final: [llength $clashes] nets named as a cell[expr {[llength $clashes] ? " ([join [lrange $clashes 0 4] {, }])" : ""}]"
+if {[llength $clashes]} {
+    error "nets named as a cell in the final layout"
+}
