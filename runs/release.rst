@@ -1,6 +1,119 @@
 Releases
 ========
 
+Release 1.3 candidate
+---------------------
+
+Commit ``04c5b71`` is a candidate for release 1.3, not a release: its top
+fails one item of sign-off. It completes the clock aim of the release 1.2
+job: the top's clock reaches the six slices by a trunk of its own, aimed
+at both corners, and every slice's registers arrive within 3.8 ps of the
+top's at the slow and the fast corner in the layout tool's timer, and
+within 4.7 ps in sign-off's. The RTL, the constraints, the budgets and the
+floorplans are those of release 1.2, and the slice's layout is that of
+release 1.2 to the byte (its final DEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+     - Record
+   * - Slices' register lead over the top's, slow/fast (``make
+       clock-table``)
+     - -12.2 to -5.3 ps / -13.1 to +2.2 ps
+     - -2.8 to +3.8 ps / +1.7 to +3.7 ps
+     - runs/flat_timing.rst, runs/top_clock.rst
+   * - Top's mean register arrival, slow/fast
+     - 509.6/313.2 ps
+     - 485.6/289.8 ps
+     - runs/flat_timing.rst
+   * - Clock buffers of both trees, chains included
+     - 302
+     - 250
+     - ``make clock-paths``
+   * - Stages from ``core_clk`` to a top register, mean
+     - 13.4
+     - 19.0
+     - runs/flat_timing.rst
+   * - Flat timing, setup and hold
+     - +2.6 ps, +8.5 ps
+     - +15.1 ps, +8.5 ps
+     - runs/flat_timing.rst
+   * - Top's hold on the views against flat, worst edge paths, fast corner
+       (``make level-paths``)
+     - west +12.8 against +15.3 ps, east +15.6 against +14.9 ps
+     - west +14.1 against +10.9 ps, east +12.9 against +17.1 ps
+     - runs/flat_timing.rst
+   * - Top's ECO hold, by the flow's timing
+     - +10.2 ps, margin 10 ps
+     - +12.0 ps, margin 12 ps, 42 buffers at scan-in endpoints
+     - ``flow/common/eco.tcl``
+
+The records of the clock are runs/top_clock.rst, section "Release 1.3"
+(the structure, the builds tried and two faults of the first aims) and
+runs/flat_timing.rst, section "Release 1.3" (the path to each slice, the
+tree before and after, the level paths). doc/integration.rst has the pin
+budget table of this build.
+
+A first run of ``make signoff`` on commit ``2a5d638`` stopped in the top's
+sign-off: the trunk's buffers and their nets had been created under one
+name, so the netlist that sign-off writes held a wire and a cell named
+``block_clock_core_clk_down_0``. Its reader refused the netlist, and power,
+drop and gate simulation could not run (ERROR); its extraction left the
+seven trunk nets without parasitics (``parasitics`` FAIL), and with the
+slices' clock read early the top missed setup by 28.9 ps (``slack`` FAIL).
+Commit ``04c5b71`` names every net of the trunk, the lines, the chains,
+the feeds and the ECO's hold buffers apart from its driver, and the final
+stage now stops on a net named as a cell; on the database of that build it
+found the seven nets and stopped.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``SIGNOFF_ARGS='--release -j 8' make signoff`` ran on a clean clone of
+``04c5b71`` with an empty ``build/``, from 06:10 UTC: the flow rebuilt both
+levels and the hand-off by 06:23, then the sign-off of each level ran with
+the release bars, one after the other (``runs/excerpts/release_1_3_candidate_slice.txt``,
+``runs/excerpts/release_1_3_candidate_top.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From, to (UTC)
+     - Verdict
+   * - ``ecmp_slice``
+     - 06:23:49, 06:57:54
+     - SIGNOFF PASS, 29 passed, ``record`` among them
+   * - ``ecmp_top``
+     - 06:58, 08:06
+     - SIGNOFF FAIL, 29 passed, ``record``, ``levels`` and ``mutants``
+       among them; ``clocks`` failed on its slew item at the typical
+       corner, 60.638 ps against 60 ps at ``u_regs.cmd_rdata[12]`` in
+       func, mbist and shift, 1 of 7,607 pins
+
+The pin hangs on the tree that the tree builder made behind the clock
+gate ``clockgate$_163``: one BUFx16f drives five flops over 110 um. The
+flow repairs and judges clock slew at the slow and fast corners only,
+where the pin meets the limit. ``signoff/pending`` lists the item; it is
+not fixed. The top's figures in that run: setup +21.8 ps (release 1.2:
++11.3 ps), hold +7.5 ps (+8.3 ps, ``west0_desc[139]`` into ``u_slice0``,
+runs/top_clock.rst), cell area 6,679.7 um2 (6,737.2), wire 716,460 um
+(718,269), power 788.9 mW (789.4), mutants as in release 1.2 (survivor 26,
+control 92 and 94). ``runs/signoff.csv`` stays the record of release 1.2:
+the ``record`` check of both runs found every main figure within its 2%.
+The project's own checks in the same run: ``make scan-sim-slice`` and
+``make scan-sim-top`` shifted 8 and 54 chains (PASS), both reset checks
+passed (the top: 10 unknown before reset, none of 3,702 samples after),
+flat timing passed in every mode (setup +15.1 ps, hold +8.5 ps) and the
+floorplan check its 99 items. ``make signoff`` ended at 08:10 with
+``ecmp_slice: SIGNOFF PASS``, ``ecmp_top: SIGNOFF FAIL`` and every own
+check PASS, and so failed.On the build of ``2a5d638``, whose layouts ``04c5b71`` keeps but for
+the nets' names, ``make equiv-final-top`` found the top equivalent, and the
+route gates and their bad cases passed.
+
 Release 1.2
 -----------
 

@@ -206,3 +206,64 @@ reconvergence pessimism back flat against 3.5 ps on the views, and read
 the head, every path between a slice and the top's registers shares those
 stages, and the difference fell to what the two references' arrivals
 differ by (below, and runs/flat_timing.rst, "Release 1.3").
+
+Sign-off's reading
+~~~~~~~~~~~~~~~~~~
+
+The aims above and ``make clock-table`` are taken in the layout tool's
+timer on the flow's extraction. Sign-off's timer reads the top's worst
+hold path at the fast corner, ``west0_desc[139]`` into ``u_slice0``, at
++7.5 ps, where the layout tool reads it at +14.4 ps on the same final
+layout. Of the 6.9 ps, 10.8 ps lie in the late arrival at the clock pin of
+``u_slice0``, the outermost slice above the band (162.6 against 151.8 ps):
+7.8 ps in the last trunk stage, whose input net is the 92 um wire over
+``u_slice1`` (35.2 against 27.4 ps for the wire and ``block_clock_core_clk_up_2``),
+and 4.0 ps in the feed. The two extractions give these nets the same
+resistance and capacitance to 1% (1,371 and 1,364 ohm, 17.0 and 16.6 fF
+for the wire into the last stage), so the timers differ in how they reduce
+and delay a long unbuffered wire, which sign-off's extraction writes as
+eight resistors and the flow's as thirty. Sign-off also takes another
+reference register for the port budgets (``u_load_unit.loads[719]``,
+274.2 ps early, against ``u_move_engine.arm_age[4]``, 270.1 ps), which
+takes back 4.1 ps.
+
+Each slice's lead in sign-off's timer was taken once, by hand and not by
+a make target: the timer of the sign-off command read the release run's
+layout and its extraction, one corner a session, and gave the mean
+arrival at the top's registers and the arrival and slew at each slice
+pin; the slice's mean is the pin's arrival plus the view's mean register
+arrival at that slew, as in the clock table.
+
+.. list-table:: Lead of the top's registers in sign-off's timer (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Top's mean
+     - ``u_slice0``
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+     - ``u_slice4``
+     - ``u_slice5``
+   * - slow
+     - 490.2
+     - -2.9
+     - -0.3
+     - +0.1
+     - +1.5
+     - -2.9
+     - -2.1
+   * - fast
+     - 294.5
+     - -4.0
+     - +4.7
+     - +4.7
+     - +3.9
+     - -0.3
+     - -4.0
+
+Sign-off's timer keeps every slice within 5 ps of the top's registers at
+both corners, within 4.7 ps against the layout tool's 3.8 ps; the outer
+slices, behind two wires over a slice, come later in it at the fast
+corner by about 6 ps, and the west inputs of ``u_slice0`` lose that much
+hold.
