@@ -5,6 +5,9 @@ SYNTH_SCRIPT = tools/synth.tcl
 PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
 # the layout tool with a thread count of its own, for a level's stages
 pnr = laypnr -threads $(1) -no_init -no_splash -exit
+# Routed wires are extracted by the program that sign-off runs for its
+# own extraction (flow/common/setup.tcl, extract_routed), on one thread.
+export EXTRACTOR = openroad -threads 1 -no_init -no_splash -exit
 SIM = poppy sim
 EQUIV = eqcheck
 
