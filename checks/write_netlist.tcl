@@ -3,7 +3,7 @@ set stage $::env(STAGE)
 set out_dir $::env(OUT_DIR)
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "none"}]
 
-if {$parasitics eq "estimated"} {
+if {$parasitics in {estimated extracted}} {
     source flow/common/setup.tcl
     read_stage $stage
 } else {
@@ -39,8 +39,7 @@ switch $parasitics {
         if {$routed == 0} {
             error "build/$level/$stage/$level.odb has no routed signal net, so there is no SPEF to extract"
         }
-        extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-        write_spef $out_dir/$level.spef
+        extract_routed [file normalize $out_dir/$level.spef]
     }
     default {
         error "unknown parasitics $parasitics"

@@ -7,7 +7,7 @@ $(MACRO_LIBS): build/macro_libs/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.l
 	@mkdir -p $(@D)
 	scripts/macro_limits.py $< $@
 
-LAYOUT_COMMON = flow/common/setup.tcl flow/common/grid_cut.tcl flow/common/block_clock.tcl $(PNR_HOOKS) $(MACRO_LIBS)
+LAYOUT_COMMON = flow/common/setup.tcl flow/common/grid_cut.tcl flow/common/block_clock.tcl flow/common/extract_def.tcl $(PNR_HOOKS) $(MACRO_LIBS)
 
 # Thread count of each level's layout runs. Results follow it, so it is
 # part of every stage's inputs; a level keeps its own, so that running the

@@ -34,9 +34,7 @@ if {$corner eq "slow"} {
 # The constraints are read again once the wires are known, so that the
 # port delays count from the tree's mean arrival with its wires.
 if {$source in {route eco final}} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $abstract_dir/${level}_$corner.spef
-    read_spef $abstract_dir/${level}_$corner.spef
+    extract_routed $abstract_dir/${level}_$corner.spef
 } else {
     estimate_parasitics -placement
 }

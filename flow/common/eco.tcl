@@ -14,9 +14,7 @@ set eco_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setu
 set eco_hold [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 0}]
 
 proc extract_routes {} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::reports/$::level.spef
-    read_spef $::reports/$::level.spef
+    extract_routed $::reports/$::level.spef
     read_timing_constraints
 }
 
@@ -454,8 +452,13 @@ if {$eco_hold > 0} {
             if {[llength $pin] != 1} {
                 continue
             }
+            # At a slice's pin the buffer goes to the pin, not to the
+            # slice's corner.
             set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-            set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+            set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+            set box [$iterm getBBox]
+            set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
             set buffer [insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin -location $location \
                 -buffer_name hold_eco -net_name hold_eco_net]
             set cell [get_cells -quiet [get_full_name $buffer]]

@@ -105,9 +105,7 @@ route_details
 # The estimates on global routes miss long wires that the router bends
 # round the macro row, so timing is repaired once more on the extracted
 # routes, and the changed nets are routed again.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/$level.spef
-read_spef $reports/$level.spef
+extract_routed $reports/$level.spef
 set routed_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set routed_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "route: extracted routes, wns %.1f ps, hold %.1f ps" $routed_wns $routed_hold]
@@ -122,9 +120,7 @@ if {$routed_wns < 0 || $routed_hold < 0 || $has_blocks} {
     detailed_placement
     global_route -end_incremental
     route_details
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $reports/$level.spef
-    read_spef $reports/$level.spef
+    extract_routed $reports/$level.spef
 }
 if {[info exists inner_strap_offsets]} {
     source [file dirname [info script]]/grid_cut.tcl

@@ -14,15 +14,20 @@ if {![info exists corners]} {
 }
 
 # physical views
-read_lef $platform/lef/asap7_tech_1x_201209.lef
+# The list is kept for the extraction of routed wires, which reads them
+# again in a program of its own.
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro $macro_masters {
-    read_lef $platform/lef/$macro.lef
+    lappend lef_files $platform/lef/$macro.lef
 }
 foreach block $blocks {
-    read_lef build/$block/abstract/$block.lef
+    lappend lef_files [file normalize build/$block/abstract/$block.lef]
+}
+foreach lef $lef_files {
+    read_lef $lef
 }
 
 # timing views
@@ -56,6 +61,52 @@ proc read_netlist {} {
     link_design $::level
     read_timing_constraints
     read_tool_settings
+}
+
+# routed extraction
+# Routed wires are extracted by the program that sign-off extracts with,
+# from a DEF of the session's layout (flow/common/extract_def.tcl), and
+# the session reads the result. The layout tool's own extraction cuts a
+# long straight wire into pieces of about 45 ohm, where sign-off's keeps
+# it whole with its coupling at the far end: on the top's clock trunk the
+# two differed by up to 10 ps at a slice's clock pin.
+proc extract_routed {spef} {
+    if {![info exists ::env(EXTRACTOR)] || $::env(EXTRACTOR) eq ""} {
+        error "EXTRACTOR names no program to extract the routed wires with"
+    }
+    set stem [file rootname $spef]
+    write_def $stem.extract.def
+    set cuts {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+            lappend cuts [$layer getName] [$layer getResistance]
+        }
+    }
+    set ::env(EXTRACT_LEFS) $::lef_files
+    set ::env(EXTRACT_DEF) $stem.extract.def
+    set ::env(EXTRACT_CUTS) $cuts
+    set ::env(EXTRACT_RULES) $::platform/rcx_patterns.rules
+    set ::env(EXTRACT_SPEF) $spef
+    file delete -force $spef
+    if {[catch {exec {*}$::env(EXTRACTOR) $::flow_dir/common/extract_def.tcl >& $stem.extract.log}]} {
+        error "the extraction of $spef failed, see $stem.extract.log"
+    }
+    set file [open $stem.extract.log]
+    set done [regexp -line {^extract_def: done$} [read $file]]
+    close $file
+    if {!$done || ![file exists $spef] || [file size $spef] == 0} {
+        error "the extraction wrote no $spef, see $stem.extract.log"
+    }
+    file delete $stem.extract.def
+    # With several corners loaded, each reads the file for itself: read
+    # once, the fast corner's hold was seen 6 ps off sign-off's.
+    if {[llength $::corners] > 1} {
+        foreach corner_name $::corners {
+            read_spef -corner $corner_name $spef
+        }
+    } else {
+        read_spef $spef
+    }
 }
 
 proc read_stage {stage} {
