@@ -136,6 +136,115 @@ proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# far sinks
+# The tree builder gives the registers behind one clock gate one buffer,
+# even where the placer put one of them 95 um from the rest: at the top
+# such a register read 60.6 ps of clock slew at the typical corner, over
+# the limit of 60 ps. The registers and clock gates on a tree buffer's
+# net are grouped, each group within the level's split distance of its
+# first member; the group nearest the buffer stays on it, and every other
+# group of registers and clock gates alone further than the split
+# distance from the buffer gets a copy of
+# the buffer at its centre, driven from the buffer's own input, so that it
+# keeps its depth in the tree. Legalizing then puts the copy in a row.
+proc sink_groups {pins limit} {
+    set groups {}
+    foreach {pin x y} $pins {
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lrange [lindex $groups $index] 1 2] first_x first_y
+            if {abs($x - $first_x) + abs($y - $first_y) <= $limit} {
+                lset groups $index [concat [lindex $groups $index] [list $pin $x $y]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $pin $x $y]
+        }
+    }
+    return $groups
+}
+
+proc split_far_sinks {limit} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {$limit * $dbu}]
+    set splits 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+            continue
+        }
+        set buffer [$driver getInst]
+        set input [$buffer findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            continue
+        }
+        lassign [centre [$buffer getBBox]] buffer_x buffer_y
+        set sinks {}
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal]} {
+                lappend sinks $pin {*}[centre [[$pin getInst] getBBox]]
+            }
+        }
+        set groups [sink_groups $sinks $limit]
+        if {[llength $groups] < 2} {
+            continue
+        }
+        # distance of each group's nearest member from the buffer
+        set nearest {}
+        foreach group $groups {
+            lappend nearest [tcl::mathfunc::min {*}[lmap {pin x y} $group {
+                expr {abs($x - $buffer_x) + abs($y - $buffer_y)}
+            }]]
+        }
+        set kept [lsearch -exact $nearest [tcl::mathfunc::min {*}$nearest]]
+        set index -1
+        foreach group $groups distance $nearest {
+            incr index
+            if {$index == $kept || $distance <= $limit} {
+                continue
+            }
+            # Groups with a tree buffer in them stay, so that the tree's
+            # upper levels keep their shape.
+            set leaves 1
+            foreach {pin x y} $group {
+                set inst [$pin getInst]
+                if {!([is_register $inst] || [string match ICG* [[$inst getMaster] getName]])} {
+                    set leaves 0
+                }
+            }
+            if {!$leaves} {
+                continue
+            }
+            set xs [lmap {pin x y} $group {set x}]
+            set ys [lmap {pin x y} $group {set y}]
+            set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+            set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            set name clock_split_$splits
+            set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+            set copy_net [odb::dbNet_create $block ${name}_net]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [$input getNet]
+            [$copy findITerm Y] connect $copy_net
+            foreach {pin pin_x pin_y} $group {
+                $pin disconnect
+                $pin connect $copy_net
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            puts [format "cts: %d sinks of %s, %.1f um from %s, moved to %s" [llength $xs] [$net getName] \
+                [expr {$distance / double($dbu)}] [$buffer getName] $name]
+            incr splits
+        }
+    }
+    return $splits
+}
+if {[info exists clock_split_distance]} {
+    puts "cts: [split_far_sinks $clock_split_distance] tree buffers copied beside far sinks"
+}
+
 # The buffer of a macro draws the current of its 50 fF every cycle. Put
 # next to a supply strap, it drops little on the thin rails.
 proc nearest_strap {block x} {

@@ -68,6 +68,11 @@ set clock_ports {core_clk fabric_clk}
 set clock_layer M5
 set clock_min_layer M4
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# A register or clock gate further than this from its tree buffer gets a
+# copy of the buffer beside it (flow/common/cts.tcl): in release 1.3's
+# candidate, registers 94 to 98 um from theirs read 56 to 61 ps of clock
+# slew at the typical corner against the limit of 60.
+set clock_split_distance 60
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set macro_clock_pins {}
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
