@@ -264,7 +264,7 @@ route-gate-bad:
 LEVEL_PATHS = build/level_paths
 LEVEL_PATH_MODES = func shift
 
-level-paths:
+level-paths: $(SLICE_VIEWS) $(TOP_VIEWS)
 	@for file in ecmp_slice.v ecmp_slice.spef ecmp_top.v ecmp_top.spef; do \
 	    test -f build/flat/inputs/$$file || { echo "missing build/flat/inputs/$$file, run make flat-timing first"; exit 1; }; \
 	done
