@@ -180,8 +180,8 @@ flat-timing`` writes into ``build/flat/inputs``. It reports three views:
 * flat: both final netlists with their extraction, across the same pins.
 
 The figures below come from ``make pin-budgets`` on the layouts of
-release 1.3 (the build of commit ``2a5d638``) and are copied from
-``build/pin_budgets/table.txt``. The run takes about five minutes at two
+release 1.3 (the build of commit ``bcab25a``, with the extraction of
+sign-off's program) and are copied from ``build/pin_budgets/table.txt``. The run takes about five minutes at two
 threads, four of them in the two sessions of the slice alone. Every
 figure of the top column rests on the slices' timing views and is an
 estimate. No worst path of the slice or flat columns passes through a
@@ -205,162 +205,162 @@ macro, so none of them rests on the macros' typical-only views.
      - in
      - 465
      - 262
-     - +19.5
-     - +27.2
-     - +28.4
-     - +19.2
-     - +13.6
-     - +10.9
+     - +20.0
+     - +15.5
+     - +15.6
+     - +18.6
+     - +13.5
+     - +14.2
    * - ``east_*``
      - out
      - 545
      - 182
-     - +47.1
-     - +91.6
-     - +92.0
-     - +36.7
-     - +15.3
-     - +17.1
+     - +47.0
+     - +113.7
+     - +111.7
+     - +36.8
+     - +21.2
+     - +19.8
    * - ``cfg_*``
      - in
      - 436
      - 291
      - +41.3
-     - +121.8
-     - +121.7
-     - +22.2
-     - +98.6
-     - +98.7
+     - +127.3
+     - +127.3
+     - +21.8
+     - +90.8
+     - +90.9
    * - ``tbl_*``
      - in
      - 436
      - 291
-     - +41.0
-     - +98.1
-     - +98.0
-     - +12.6
-     - +63.3
-     - +63.4
+     - +41.7
+     - +99.3
+     - +99.2
+     - +13.3
+     - +68.5
+     - +68.6
    * - ``tbl_*``
      - out
      - 436
      - 291
-     - +65.9
+     - +70.2
      - +196.5
-     - +196.6
-     - +50.1
-     - +32.1
-     - +32.2
+     - +196.7
+     - +49.4
+     - +31.0
+     - +31.2
    * - ``ivl_*``
      - in
      - 436
      - 291
-     - +42.5
-     - +141.5
-     - +141.5
-     - +20.2
-     - +95.6
-     - +95.7
+     - +42.8
+     - +127.8
+     - +127.7
+     - +19.6
+     - +92.8
+     - +92.9
    * - ``link_*``
      - in
      - 436
      - 291
-     - +39.1
-     - +110.6
-     - +110.6
-     - +12.0
-     - +93.7
-     - +93.8
+     - +39.7
+     - +104.3
+     - +104.3
+     - +11.9
+     - +117.4
+     - +117.5
    * - ``link_*``
      - out
      - 436
      - 291
-     - +57.4
-     - +71.7
-     - +72.1
-     - +65.0
-     - +47.1
-     - +47.4
-   * - ``list_*``
-     - in
-     - 436
-     - 291
-     - +49.8
-     - +185.9
-     - +185.8
-     - +21.7
-     - +77.2
-     - +77.3
-   * - ``list_*``
-     - out
-     - 436
-     - 291
-     - +71.3
-     - +134.2
-     - +134.7
-     - +57.1
-     - +54.2
-     - +54.4
-   * - ``move_*``
-     - in
-     - 436
-     - 291
-     - +39.2
+     - +64.1
      - +118.2
-     - +118.1
+     - +118.7
+     - +61.4
+     - +40.7
+     - +40.9
+   * - ``list_*``
+     - in
+     - 436
+     - 291
+     - +50.6
+     - +140.1
+     - +140.0
+     - +21.2
+     - +67.0
+     - +67.0
+   * - ``list_*``
+     - out
+     - 436
+     - 291
+     - +75.7
+     - +143.2
+     - +143.6
+     - +56.1
+     - +34.8
+     - +34.7
+   * - ``move_*``
+     - in
+     - 436
+     - 291
+     - +40.0
+     - +135.3
+     - +135.2
      - +22.1
-     - +90.0
-     - +90.1
+     - +69.6
+     - +69.7
    * - ``move_*``
      - out
      - 436
      - 291
-     - +94.8
-     - +157.3
-     - +157.4
-     - +45.4
-     - +35.1
-     - +35.1
+     - +98.0
+     - +162.2
+     - +162.4
+     - +44.5
+     - +42.2
+     - +42.3
    * - ``bist_*``
      - in
      - 436, ``bist_mode`` 476 (436 + 40)
      - 291, ``bist_mode`` 251
-     - +47.5
-     - +105.0
-     - +104.9
-     - +14.7
-     - +108.7
-     - +108.8
+     - +44.7
+     - +79.9
+     - +82.9
+     - +14.0
+     - +109.1
+     - +109.2
    * - ``bist_*``
      - out
      - 436
      - 291
-     - +78.8
-     - +128.8
-     - +129.0
+     - +85.9
+     - +124.9
+     - +125.1
      - +56.1
-     - +47.3
-     - +47.5
+     - +44.0
+     - +44.1
    * - ``scan_*``
      - in
      - 476 (436 + 40)
      - 251
-     - +8,721.5
-     - +8,049.9
-     - +8,051.0
-     - +15.2
-     - +34.5
-     - +31.8
+     - +8,722.0
+     - +7,842.5
+     - +7,842.5
+     - +14.0
+     - +59.6
+     - +60.4
    * - ``scan_*``
      - out
      - 476 (436 + 40)
      - 251
-     - +8,717.3
-     - +7,738.5
-     - +7,738.9
-     - +52.1
-     - +60.7
-     - +68.8
+     - +8,736.2
+     - +7,712.4
+     - +7,711.0
+     - +51.3
+     - +49.8
+     - +54.1
    * - ``core_clk``
      - in
      - clock
@@ -375,12 +375,12 @@ macro, so none of them rests on the macros' typical-only views.
      - in
      - 436
      - 291
-     - +62.8
-     - +239.7
-     - +239.6
-     - +33.8
-     - +101.4
-     - +101.5
+     - +65.4
+     - +212.8
+     - +212.7
+     - +32.6
+     - +110.3
+     - +110.4
 
 The slice column counts only the part inside the slice, against the
 budget inside it. The top and flat columns count the whole path from a
@@ -398,17 +398,14 @@ large setup figures. The worst slack of the group is therefore that of
 ``scan_in`` and ``scan_out``.
 
 Every group meets setup and hold flat and on the views. The west inputs
-have the smallest setup margin in the slice alone (+19.5 ps) and the
-smallest hold margin flat, +10.9 ps at ``u_slice5/west_desc[20]``, which
-the top reads at +13.6 ps on the views. The slices' registers now arrive
-within 3.8 ps of the top's at both corners (runs/flat_timing.rst, section
-"Release 1.3"), so setup of every group reads the same flat and on the
-views to 1.2 ps (the west inputs +27.2 against +28.4 ps, against +11.5
-and +2.6 ps in release 1.2), except for the scan pins. Hold at the fast
-corner reads the west inputs 2.7 ps higher on the views than flat, and
-the east outputs 1.8 ps lower: flat timing takes a slice's register as the
-reference of the port budgets, which arrives a little earlier than the
-top's own reference at the fast corner.
+have the smallest setup margin flat, +15.6 ps at ``u_slice3/west_desc[67]``
+(+15.5 ps on the views), and the smallest hold margin flat, +14.2 ps at
+``u_slice5/west_desc[76]``, which the top reads at +13.5 ps on the views.
+The slices' registers arrive within 3.0 ps of the top's at both corners
+(runs/flat_timing.rst, section "Release 1.3, sign-off's extraction"), so
+setup of every group reads the same flat and on the views to 3 ps, except
+for the scan pins. Hold at the fast corner reads the west inputs 0.7 ps
+lower on the views than flat, and the east outputs 1.4 ps higher.
 
 The top and flat columns are timed by the layout tool. The east paths
 there end at the top's east pins, whose output delays count from a
@@ -465,15 +462,16 @@ The budgets and the constraints are unchanged.
      - +57.4
      - +64.1
 
-The rest of the difference lies in the extraction. The slice alone reads
-the layout tool's extraction, as the top and flat views do, while sign-off
-extracts the layout afresh. On ``link_bytes[17]`` the wire from
-``rebuffer578`` to the port buffer ``output6351`` carries 18.9 fF in the
-first and 17.4 fF in the second, so the inverter takes 43.3 against
-40.4 ps, the buffer takes 104.0 against 100.4 ps behind the slower edge,
-and the data arrive 6.2 ps later. The required times agree to 0.5 ps.
-Read with the extraction of the sign-off run in its place, the slice alone
-gives sign-off's figure of every group at both corners to 0.1 ps.
+The rest of the difference lay in the extraction. Up to commit
+``04c5b71`` the slice alone read the layout tool's extraction, as the top
+and flat views did, while sign-off extracts the layout afresh with a
+program of its own. On ``link_bytes[17]`` the wire from ``rebuffer578`` to
+the port buffer ``output6351`` carried 18.9 fF in the first and 17.4 fF in
+the second, so the inverter took 43.3 against 40.4 ps, the buffer 104.0
+against 100.4 ps behind the slower edge, and the data arrived 6.2 ps
+later. Every routed layout is now extracted by sign-off's program
+(runs/top_clock.rst, "Release 1.3: the flow extracts as sign-off does"),
+and the slice alone gives sign-off's figure of every group below.
 
 The sign-off figures below come from ``signoff run signoff/ecmp_slice.toml
 --only slack`` on the same layouts, as the worst path from or to the ports
@@ -490,113 +488,111 @@ of each group. Sign-off's figure is the one that counts.
      - Hold, sign-off
    * - ``west_*``
      - in
-     - +19.5
      - +20.0
-     - +19.2
+     - +20.0
+     - +18.6
      - +18.6
    * - ``east_*``
      - out
-     - +47.1
      - +47.0
-     - +36.7
+     - +47.0
+     - +36.8
      - +36.8
    * - ``cfg_*``
      - in
      - +41.3
      - +41.3
-     - +22.2
+     - +21.8
      - +21.8
    * - ``tbl_*``
      - in
-     - +41.0
      - +41.7
-     - +12.6
+     - +41.7
+     - +13.3
      - +13.3
    * - ``tbl_*``
      - out
-     - +65.9
      - +70.2
-     - +50.1
+     - +70.2
+     - +49.4
      - +49.4
    * - ``ivl_*``
      - in
-     - +42.5
      - +42.8
-     - +20.2
+     - +42.8
+     - +19.6
      - +19.6
    * - ``link_*``
      - in
-     - +39.1
      - +39.7
-     - +12.0
+     - +39.7
+     - +11.9
      - +11.9
    * - ``link_*``
      - out
-     - +57.4
      - +64.1
-     - +65.0
+     - +64.1
+     - +61.4
      - +61.4
    * - ``list_*``
      - in
-     - +49.8
      - +50.6
-     - +21.7
+     - +50.6
+     - +21.2
      - +21.2
    * - ``list_*``
      - out
-     - +71.3
      - +75.7
-     - +57.1
+     - +75.7
+     - +56.1
      - +56.1
    * - ``move_*``
      - in
-     - +39.2
+     - +40.0
      - +40.0
      - +22.1
      - +22.1
    * - ``move_*``
      - out
-     - +94.8
      - +98.0
-     - +45.4
+     - +98.0
+     - +44.5
      - +44.5
    * - ``bist_*``
      - in
-     - +47.5
      - +44.7
-     - +14.7
+     - +44.7
+     - +14.0
      - +14.0
    * - ``bist_*``
      - out
-     - +78.8
+     - +85.9
      - +85.9
      - +56.1
      - +56.1
    * - ``scan_*``
      - in
-     - +8,721.5
      - +8,722.0
-     - +15.2
+     - +8,722.0
+     - +14.0
      - +14.0
    * - ``scan_*``
      - out
-     - +8,717.3
      - +8,736.2
-     - +52.1
+     - +8,736.2
+     - +51.3
      - +51.3
    * - ``core_rst_n``
      - in
-     - +62.8
      - +65.4
-     - +33.8
+     - +65.4
+     - +32.6
      - +32.6
 
-The inputs agree to 1 ps but for ``bist_*`` and ``core_rst_n`` at setup
-(2.8 and 2.6 ps) and ``scan_*`` and ``core_rst_n`` at hold (1.2 ps). In
-the slice alone the outputs read up to 7.1 ps lower at setup (``bist_*``),
-18.9 ps lower on the scan outputs, and up to 3.6 ps higher at hold
-(``link_*``). All of it comes from the extraction, since the run on
-sign-off's extraction leaves none of it.
+On the build of commit ``bcab25a`` the slice alone gives sign-off's
+figure of every group, inputs and outputs, to 0.1 ps at both corners. The
+slice's cells and wires are those of release 1.2, so its sign-off figures
+stand for these layouts.
 
 The worst pin of every figure is listed under the table in
 ``build/pin_budgets/table.txt``. A group that matches no pin in a view, or

@@ -1071,3 +1071,79 @@ flat and the east outputs 4.2 ps worse. The ECO stage's aim by threshold
 voltage could not bring the fast corner nearer without taking the slow
 one past 3.8 ps, since a change of threshold voltage moves a BUFx4f about
 three times as much at the slow corner as at the fast one.
+
+Release 1.3, sign-off's extraction
+----------------------------------
+
+From commit ``b23cbb9`` every routed layout is extracted by sign-off's
+program (runs/top_clock.rst, "Release 1.3: the flow extracts as sign-off
+does"), and from ``16f1a71`` the tree stage copies a tree buffer beside
+registers that stand more than 60 um from it. Figures from ``make
+flat-timing``, ``make clock-table``, ``make level-paths`` and ``make
+pin-budgets`` on the build of commit ``bcab25a``; the slice's cells and
+wires are those of release 1.2.
+
+.. list-table:: Lead of the top's registers over each slice's (``make clock-table``, ps)
+   :header-rows: 1
+
+   * - Corner
+     - Top's mean
+     - ``u_slice0``
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+     - ``u_slice4``
+     - ``u_slice5``
+   * - slow
+     - 464.8
+     - +2.8
+     - -1.1
+     - +0.6
+     - +1.0
+     - +0.9
+     - +2.4
+   * - fast
+     - 282.2
+     - -2.5
+     - +0.3
+     - +0.1
+     - -0.8
+     - -1.4
+     - -3.0
+
+Every slice is within 3.0 ps of the top's registers at both corners, in
+the timer and on the extraction that sign-off uses. The ECO stage's own
+reading on its last extraction was within 3.1 ps (``u_slice5`` -3.1 ps
+fast). The top's mean register arrival is now 464.8 ps slow and 282.2 ps
+fast, against 485.6 and 289.8 ps on the candidate read on the layout
+tool's extraction; the two are not on one extraction, so the difference
+is not all the layout's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Candidate (``04c5b71``)
+     - ``bcab25a``
+   * - Flat setup, slow corner, func and mbist
+     - +15.1 ps
+     - +15.6 ps (``u_slice3/west_desc[67]``)
+   * - Flat hold, fast corner
+     - +8.5 ps
+     - +8.6 ps (inside the slices, as before)
+   * - ``make level-paths``, worst west input hold, fast: flat, views
+     - +10.9, +14.1 ps
+     - +14.2, +13.1 ps (``west5_desc[76]``)
+   * - ``make level-paths``, worst east output hold, fast: flat, views
+     - +17.1, +12.9 ps
+     - +19.8, +21.8 ps (``east1_result[54]``)
+   * - Clock buffers of the top, counted by name in the final DEF (tree,
+       trunk, line, chains, copies, ``fabric_clk`` feed)
+     - 259
+     - 261 (3 copies and one more line buffer, 2 fewer tree buffers)
+
+``make level-paths`` now reads the worst paths across both edges within
+3 ps of flat at the fast corner: the views 1.1 ps under flat on the west
+inputs and 2.0 ps over it on the east outputs. A first run of it read the
+east outputs 16.6 ps over flat because the top's views were from the
+layout before; ``make level-paths`` now builds the views first.

@@ -267,3 +267,86 @@ both corners, within 4.7 ps against the layout tool's 3.8 ps; the outer
 slices, behind two wires over a slice, come later in it at the fast
 corner by about 6 ps, and the west inputs of ``u_slice0`` lose that much
 hold.
+
+Release 1.3: the flow extracts as sign-off does
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The difference above was traced further on the candidate's final layout
+(commit ``04c5b71``), by hand, at the fast corner in the func mode:
+
+.. list-table:: Clock pin of ``u_slice0`` (late arrival) and the top's worst hold
+   :header-rows: 1
+
+   * - Timer
+     - Extraction
+     - ``u_slice0/core_clk``
+     - Worst hold
+   * - sign-off's
+     - sign-off's (the release run's ``FF.spef``)
+     - 162.6 ps
+     - +7.5 ps
+   * - sign-off's
+     - the layout tool's, of the same layout
+     - 151.7 ps
+     - +12.0 ps
+   * - the layout tool's
+     - the layout tool's
+     - 151.8 ps
+     - +12.0 ps
+   * - the layout tool's
+     - sign-off's program, run on the final DEF with the cut resistances
+       of the flow's database
+     - 162.7 ps
+     - +7.3 ps
+
+The two timers agree to 0.1 ps on either extraction; the extractions
+differ. Sign-off's extraction is made by an older build of the extractor
+than the layout tool's. It keeps a straight wire that is longer than its
+merging limit as one resistor: the 92 um wire over ``u_slice1`` into
+``block_clock_core_clk_up_2`` is one resistor of 1,151.7 ohm between two
+nodes of 2.5 fF, with 12.0 fF of coupling on the far node, where the
+layout tool's extraction writes 30 resistors of about 45 ohm with the
+capacitance spread along them. The lumped form puts most of the wire's
+capacitance behind all of its resistance, so the wire's delay rose from
+10.9 to 17.6 ps, its far end's slew from 35 to 38 ps and the last trunk
+buffer's output slew from 44 to 60 ps; the feed's wire added 3.5 ps more.
+The inner slices, whose trunk wires are shorter or broken by chains,
+moved 2 to 3 ps, the outer ones 7 to 10 ps. Total resistance and
+capacitance were the same to 1%, which is why the first reading (above)
+put the difference in the timers.
+
+The flow now extracts every routed layout with sign-off's program
+(``extract_routed`` in flow/common/setup.tcl, flow/common/extract_def.tcl):
+the route stage's repair, the ECO stage's aim of the trunk and its hold
+margin, the timing views of both levels, and the netlists of flat timing,
+the clock table, the level paths and the pin budgets. The session writes
+its layout as DEF, the program reads it with the same LEF files and the
+cut resistances of the session's database, and the session reads the
+result back, once for each corner it has loaded. On the slice this
+changed no cell or wire (its route stage repairs nothing on a routed
+slice that meets timing, and its ECO stage found no failing endpoint);
+only its views changed, by the extraction.
+
+Clock slew at the typical corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The candidate's one failing item was the clock slew of
+``u_regs.cmd_rdata[12]``: 60.6 ps against 60 ps at the typical corner.
+Sign-off's timer read four clock pins over 55 ps at the typical corner
+(60.6, 58.5, 57.7 and 55.8 ps) and 1,277 over 45 ps at the slow corner;
+each of the four lies 93 to 98 um from the tree buffer that drives it,
+where the placer had put it away from the other registers of its clock
+gate (for ``cmd_rdata[12]``: four flops within 16 um of the buffer, the
+fifth 95 um off). The tree builder gives the registers of one clock gate
+one buffer wherever they stand.
+
+The tree stage now groups the sinks of each tree buffer's net, each
+group within 60 um of its first member (``clock_split_distance`` in
+flow/ecmp_top/settings.tcl). The group nearest the buffer stays on it;
+every other group of registers and clock gates alone that lies more than
+60 um from the buffer gets a copy of the buffer at its centre, driven
+from the buffer's own input, so that it keeps its depth in the tree
+(``split_far_sinks`` in flow/common/cts.tcl). A first version moved every
+far sink to one copy: on a net whose buffer stood between two groups
+that put one copy 150 um from one of its registers, with 107 ps of slew
+at the typical corner, so the groups were made.
