@@ -279,7 +279,7 @@ leave reset in the same cycle.
 The top's clock brings each slice's registers to the mean arrival of the
 top's own registers at both corners. The slice's flow writes the mean
 arrival of its registers after its pin beside its timing views for each
-corner, from a pin with no slew (226.9 ps at the slow corner and 143.5 ps
+corner, from a pin with no slew (227.5 ps at the slow corner and 144.5 ps
 at the fast one), and the top adds what the pin's present clock slew costs
 on the view's clock tree paths. The slices' clock pins are not on the
 top's tree: each clock pin is at the middle of its slice's band-facing
@@ -290,10 +290,10 @@ and the top's register tree hangs from the same head behind a delay line
 that makes up for the slices' own trees. A chain at each pin and the
 threshold voltage of every cell of the trunk, the line and the chains
 bring every slice's mean within 5 ps of the top's at both corners: within
-3.8 ps by ``make clock-table`` in the build of release 1.3
-(runs/flat_timing.rst, section "Release 1.3"). The layout flow aims on
-estimated wires at the clock tree stage and again on the routed wires in
-its ECO stage.
+3.0 ps by ``make clock-table`` in the build of commit ``bcab25a``
+(runs/flat_timing.rst, section "Release 1.3, sign-off's extraction"). The
+layout flow aims on estimated wires at the clock tree stage and again on
+the routed wires in its ECO stage, which it extracts as sign-off does.
 
 Within the slice, the west and east port registers arrive with the
 slice's mean. The tree builder balances them with the rest, and its skew

@@ -1,6 +1,131 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``31679f3``. It completes the clock aim of the
+release 1.2 job and mends the two items that kept its candidate
+(``04c5b71``, below) from signing off: a clock slew of 60.6 ps at the
+typical corner, and the top's hold read at +7.5 ps by sign-off where the
+flow read +14.4 ps. The RTL, the constraints, the budgets and the
+floorplans are those of release 1.2, and the slice's cells and wires are
+those of release 1.2 to the byte (its final DEF).
+
+* Commit ``b23cbb9``: the flow extracts every routed layout with the
+  program that sign-off extracts with. The layout tool's own extraction
+  cut the trunk's 92 um wires into 30 pieces where sign-off's keeps one
+  lumped resistor, which put the outer slices' clock pins 7 to 10 ps later
+  in sign-off (runs/top_clock.rst, "Release 1.3: the flow extracts as
+  sign-off does"). The ECO stage's hold margin of 12 ps now holds in
+  sign-off.
+* Commit ``16f1a71``: the tree stage copies a tree buffer beside a group of
+  registers or clock gates more than 60 um from it (three copies on the
+  top; runs/top_clock.rst, "Clock slew at the typical corner").
+* Commit ``bcab25a``: ``make level-paths`` builds the views first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Candidate ``04c5b71``
+     - Release 1.3
+   * - Top's sign-off setup, hold
+     - +11.3, +8.3 ps
+     - +21.8, +7.5 ps
+     - +15.5, +12.0 ps
+   * - Top's clock slew at the typical corner, worst pin (sign-off)
+     - under 60 ps
+     - 60.6 ps (FAIL)
+     - 38.0 ps
+   * - Slices' register lead over the top's, slow / fast (``make
+       clock-table``)
+     - -12.2 to -5.3 / -13.1 to +2.2 ps
+     - -2.8 to +3.8 / +1.7 to +3.7 ps (the layout tool's extraction)
+     - -1.1 to +2.8 / -3.0 to +0.3 ps (sign-off's extraction)
+   * - Top's hold on the views against flat, worst edge paths, fast
+       corner (``make level-paths``)
+     - west +12.8 / +15.3, east +15.6 / +14.9 ps
+     - west +14.1 / +10.9, east +12.9 / +17.1 ps
+     - west +13.1 / +14.2, east +21.8 / +19.8 ps
+   * - Flat timing, setup and hold
+     - +2.6, +8.5 ps
+     - +15.1, +8.5 ps
+     - +15.6, +8.6 ps
+   * - ``make pin-budgets``, slice alone against the slice's sign-off
+     - up to 7.1 ps apart (18.9 ps on the scan outputs)
+     - the same
+     - equal to 0.1 ps on every group
+   * - Stages from ``core_clk`` to a top register, mean
+     - 13.4
+     - 19.0
+     - 20.0
+
+The level-paths and clock-table figures of release 1.3 are from the build
+of ``bcab25a``, whose layouts the release commit keeps
+(runs/flat_timing.rst, "Release 1.3, sign-off's extraction").
+
+Sign-off run
+~~~~~~~~~~~~
+
+``SIGNOFF_ARGS='--release -j 8' make signoff`` ran on a clean clone of
+``31679f3`` with an empty ``build/``, from 09:38 UTC: the flow rebuilt both
+levels and the hand-off by 09:52, and the final DEF of each level came out
+the same to the byte as the build of ``bcab25a``. The sign-off of each level
+then ran with the release bars, one after the other
+(``runs/excerpts/release_1_3_slice.txt``,
+``runs/excerpts/release_1_3_top.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From, to (UTC)
+     - Verdict
+   * - ``ecmp_slice``
+     - 09:52:51, 10:18:50
+     - SIGNOFF PASS, 29 passed, ``record`` among them; not applicable:
+       frozen, antenna, rebuilt, levels, faults
+   * - ``ecmp_top``
+     - 10:19:09, 11:24:14
+     - SIGNOFF PASS, 30 passed, ``record``, ``levels``, ``clocks`` and
+       ``mutants`` among them; not applicable: frozen, antenna, rebuilt,
+       faults
+
+The top's figures: setup +15.5 ps (``west3_desc[67]`` into ``u_slice3``,
+slow corner), hold +12.0 ps (a scan path inside the band, fast corner),
+clock slew at the typical corner 38.0 ps at most (0 of 7,607 pins over
+60 ps), cell area 6,686.5 um2, wire 719,450 um, power 789.4 mW, static
+drop 1.79%, mutants 96.7% (survivor 26) and control 75% (survivors 92, 94,
+104, 108 and 110), as in release 1.2. The design rule deck ran on 297 of
+the top's 1,482 windows and 44 of the slice's 216, with no marker in a
+judged rule. The slice's figures are those of release 1.2 (setup
++20.0 ps, hold +8.5 ps, drop 0.33%, mutants 90% and control 100%).
+``runs/signoff.csv`` stays the record of release 1.2: the ``record``
+check of both runs found every figure within its 2%.
+
+The project's own checks in the same run: ``make scan-sim-slice`` and
+``make scan-sim-top`` shifted 8 and 54 chains (PASS), both reset checks
+passed (the top: 10 unknown before reset, none of 3,702 samples after),
+flat timing passed in every mode and the floorplan check passed.
+``make signoff`` ended at 11:26 with every verdict line a pass, in 108
+minutes. Memory peaked at 44.8 GB used, at 10:27 in the top's run.
+
+Not as the job asks: the release bars were given to ``make signoff``
+itself, so its two sign-off runs are the ``--release`` runs of the levels,
+one after the other; no separate ``signoff run --release`` followed it.
+A trial of the top's timing group (``signoff run --only timing``, on the
+build of ``bcab25a``) was still in its constraint audits when the release
+run started, and ran beside the slice's whole sign-off and the first five
+minutes of the top's, on two cores and about 4 GB, until it was stopped
+at 10:24. Its completed checks (parasitics, electrical, slack and corners)
+passed with the same setup and hold as the release run.
+
+Continuous integration: ``.ci/run`` on a clean clone of ``31679f3``, with
+an empty ``HOME`` and no standard input, passed all 23 steps from 11:40 to
+12:10 UTC (about 30 minutes; 24 minutes for ``201660b``).
+
 Release 1.3 candidate
 ---------------------
 
@@ -110,7 +235,7 @@ passed (the top: 10 unknown before reset, none of 3,702 samples after),
 flat timing passed in every mode (setup +15.1 ps, hold +8.5 ps) and the
 floorplan check its 99 items. ``make signoff`` ended at 08:10 with
 ``ecmp_slice: SIGNOFF PASS``, ``ecmp_top: SIGNOFF FAIL`` and every own
-check PASS, and so failed.On the build of ``2a5d638``, whose layouts ``04c5b71`` keeps but for
+check PASS, and so failed. On the build of ``2a5d638``, whose layouts ``04c5b71`` keeps but for
 the nets' names, ``make equiv-final-top`` found the top equivalent, and the
 route gates and their bad cases passed.
 

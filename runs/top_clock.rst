@@ -350,3 +350,18 @@ from the buffer's own input, so that it keeps its depth in the tree
 far sink to one copy: on a net whose buffer stood between two groups
 that put one copy 150 um from one of its registers, with 107 ps of slew
 at the typical corner, so the groups were made.
+
+Release 1.3's reading
+~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.3 (commit ``31679f3``, runs/release.rst), whose flow extracts
+with sign-off's program, the ECO stage read the top at setup +15.4 ps and
+hold +12.0 ps after its edits, and sign-off's release run read setup
++15.5 ps and hold +12.0 ps; the worst hold is now a scan path inside the
+band, and ``west0_desc[139]`` no longer limits it. The ECO stage's trunk
+aim left every slice within 3.1 ps of the top's registers in its own
+reading; ``make clock-table`` reads 3.0 ps (runs/flat_timing.rst,
+"Release 1.3, sign-off's extraction"). Sign-off's clock slew at the
+typical corner is 38.0 ps at most, on ``u_move_engine.projected[58]``;
+the tree stage made three copies of tree buffers (``clock_split_0`` to
+``clock_split_2``) for registers 74.5 to 89.5 um from theirs.
