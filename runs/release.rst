@@ -5,7 +5,7 @@ Release 1.3
 -----------
 
 Release 1.3 is commit ``31679f3``. It completes the clock aim of the
-release 1.2 job and mends the two items that kept its candidate
+release 1.2 plan and mends the two items that kept its candidate
 (``04c5b71``, below) from signing off: a clock slew of 60.6 ps at the
 typical corner, and the top's hold read at +7.5 ps by sign-off where the
 flow read +14.4 ps. The RTL, the constraints, the budgets and the
@@ -112,7 +112,7 @@ flat timing passed in every mode and the floorplan check passed.
 ``make signoff`` ended at 11:26 with every verdict line a pass, in 108
 minutes. Memory peaked at 44.8 GB used, at 10:27 in the top's run.
 
-Not as the job asks: the release bars were given to ``make signoff``
+Not as the release plan reads: the release bars were given to ``make signoff``
 itself, so its two sign-off runs are the ``--release`` runs of the levels,
 one after the other; no separate ``signoff run --release`` followed it.
 A trial of the top's timing group (``signoff run --only timing``, on the
@@ -131,7 +131,7 @@ Release 1.3 candidate
 
 Commit ``04c5b71`` is a candidate for release 1.3, not a release: its top
 fails one item of sign-off. It completes the clock aim of the release 1.2
-job: the top's clock reaches the six slices by a trunk of its own, aimed
+plan: the top's clock reaches the six slices by a trunk of its own, aimed
 at both corners, and every slice's registers arrive within 3.8 ps of the
 top's at the slow and the fast corner in the layout tool's timer, and
 within 4.7 ps in sign-off's. The RTL, the constraints, the budgets and the
