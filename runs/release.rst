@@ -112,10 +112,11 @@ flat timing passed in every mode and the floorplan check passed.
 ``make signoff`` ended at 11:26 with every verdict line a pass, in 108
 minutes. Memory peaked at 44.8 GB used, at 10:27 in the top's run.
 
-Not as the release plan reads: the release bars were given to ``make signoff``
-itself, so its two sign-off runs are the ``--release`` runs of the levels,
-one after the other; no separate ``signoff run --release`` followed it.
-A trial of the top's timing group (``signoff run --only timing``, on the
+After it, ``signoff run signoff/<level>.toml --release -j 8`` of each
+level ran on the same clean checkout, one after the other: the slice from
+12:30:20 to 12:59:36 (SIGNOFF PASS, 29 passed) and the top from 12:59:36
+to 14:07:04 (SIGNOFF PASS, 30 passed, ``levels`` reading the slice's
+release run), with the same figures as above. A trial of the top's timing group (``signoff run --only timing``, on the
 build of ``bcab25a``) was still in its constraint audits when the release
 run started, and ran beside the slice's whole sign-off and the first five
 minutes of the top's, on two cores and about 4 GB, until it was stopped
