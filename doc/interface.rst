@@ -203,8 +203,11 @@ Interval
 The interval timer counts ticks of 256 x (TICK_DIV + 1) core cycles from
 reset, whether or not CTRL.timer_en is set, so ``ivl_tick`` always runs.
 While CTRL.timer_en is set, an interval ends on the tick that completes
-INTERVAL ticks. Clearing timer_en restarts the count of ticks, and a lower
-TICK_DIV or INTERVAL written during a count takes effect at once.
+INTERVAL ticks. Clearing timer_en restarts the count of ticks. A lower
+TICK_DIV ends the running tick at the next multiple of 256 cycles from its
+start, so no tick is shorter than 256 cycles. A lower INTERVAL ends the
+running interval on the next tick, or on the tick after it when the new
+value first stands in the core's register in the cycle of that next tick.
 
 The interval-end pulse reaches every slice in the same cycle. Let p be the
 cycle in which it stands in the slice's input register. The descriptor or
@@ -264,7 +267,10 @@ moves a read pointer and keeps the entries, so a move can still find a
 popped entry's weight. A pop that stands in the slice's input register in
 cycle c shows the next head in the output register from cycle c+2, and a
 pop while ``list_valid`` is low does nothing. While ``list_valid`` is low,
-``list_bin``, ``list_weight``, ``list_member`` and ``list_set`` are 0.
+``list_bin``, ``list_weight``, ``list_member`` and ``list_set`` are 0, except
+in the first cycle in which a core reset has cleared ``list_valid``, when
+they can still show the head from before the reset. They are 0 from the
+next cycle.
 
 Move protocol
 -------------
@@ -330,13 +336,18 @@ descriptor that takes the new member.
 The tag counts ARMs modulo 4 and is 1 for the first ARM after reset. The
 next ARM is at least 40 cycles after the previous one. A committed move's
 map write is made by A+31 at the latest (the first free slot after F, whose
-n is at most A+27), so the last held descriptor passes n+8 by A+35. On commit the projected load of the old
-member falls, and that of the new member rises, by the sum of the six
-reported weights.
+n is at most A+27), so the last held descriptor passes n+8 by A+35. On
+commit the projected load of the old member falls, and that of the new
+member rises, by the sum of the six reported weights, saturating at 0 and
+2^32 - 1.
 
 A second entry of a bin already moved is armed, fails the old-member check
-and aborts. With CTRL.move_en low the engine still arms moves and aborts
-them, and ABORTS counts them. A pulse of the interval end while the shadow
+and aborts. A software MAP write of the bin between two of its shadow
+entries can set the map lane back to the member that the second entry
+holds, which then passes the old-member check: the bin can be moved twice
+in one interval, and the projected loads are then only approximate. With
+CTRL.move_en low the engine still arms moves and aborts them, and ABORTS
+counts them. A pulse of the interval end while the shadow
 lists are still draining discards what is left of them. A move already
 armed then ends with its decision, its projection and its count.
 
@@ -372,6 +383,13 @@ Requests that meet on one resource
    * - The interval end against descriptors in flight
      - The marked position divides the bin counts and list inserts, and
        each link's dump slot divides its link counts (see Interval).
+   * - A write of GAP, EWMA, OVER, UNDER or LINKSET during a move check,
+       load update or drain
+     - Each value is read where it is used: by the move check when it
+       judges the stamp, by the load unit link by link, and by the drain
+       entry by entry (UNDER link group by link group). The write can apply
+       to part of the work in progress, and applies fully from the next
+       check, update or drain.
 
 Memory BIST
 -----------
@@ -412,7 +430,10 @@ Initialization after core reset
 -------------------------------
 
 Let edge 0 be the first edge at which the slice samples ``core_rst_n``
-high. For the next 256 cycles the slice writes all group table entries with
+high. The slice ignores every input that it samples at edge 0, since
+every register behind its reset register is still being reset then; a
+table request sampled later waits for the end of initialization. For the
+next 256 cycles the slice writes all group table entries with
 zero (count 0, so invalid) and all counter words with count 0 and stamp
 255. The reset itself clears the interval flags, the link counts and both
 heavy lists. The bin map is not cleared. Descriptors loaded into the west
@@ -459,7 +480,7 @@ request or acknowledge to idle. No transfer starts while a flag is up.
      - ends with OKAY (read data from before the reset)
    * - Transfer that starts while the fabric side still sees the core's
        reset flag
-     - ends with ERROR at once
+     - ends with ERROR after three wait states, without reaching the core
    * - Transfer after a fabric reset
      - held with wait states until both flags have cleared (a few fabric
        cycles), then served normally

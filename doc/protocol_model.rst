@@ -227,8 +227,7 @@ changes are not kept in ``model/``, and each one is a testbench case.
 Rules fixed by the models
 -------------------------
 
-The models rest on these rules. Rule 7 is not yet stated in the
-interface.
+The models rest on these rules.
 
 1. A maintenance slot chooses its operation at its cycle n. The move check
    takes the first free slot whose n is after A, and the map write the

@@ -348,8 +348,10 @@ shift would stop at a closed gate.
 
 The data flops of the heavy list and the shadow list have no reset. Only
 their valid bits, the shadow read pointer and the pipeline valid bits are
-reset, and the list outputs are 0 while no head is valid, so no control
-output is unknown after reset.
+reset, and the list outputs are 0 while no head is valid, except in the
+first cycle in which a core reset has cleared the valid bit, when they can
+still show the head from before the reset. No control output is unknown
+after reset.
 
 Memory BIST runs March C- on all 66 macros in parallel, one operation a
 cycle over 256 addresses, which is 2,560 operations. The sequencer's done
