@@ -204,10 +204,12 @@ The interval timer counts ticks of 256 x (TICK_DIV + 1) core cycles from
 reset, whether or not CTRL.timer_en is set, so ``ivl_tick`` always runs.
 While CTRL.timer_en is set, an interval ends on the tick that completes
 INTERVAL ticks. Clearing timer_en restarts the count of ticks. A lower
-TICK_DIV ends the running tick at the next multiple of 256 cycles from its
-start, so no tick is shorter than 256 cycles. A lower INTERVAL ends the
-running interval on the next tick, or on the tick after it when the new
-value first stands in the core's register in the cycle of that next tick.
+TICK_DIV ends the running tick at its new length or, if the tick is already
+longer, at the next multiple of 256 cycles from its start, so no tick is
+shorter than 256 cycles. A lower INTERVAL ends the running interval on the
+tick that completes the new number of ticks or, if that many have already
+passed, on the next tick. A new INTERVAL applies to ticks from the cycle
+after the one in which it first stands in the core's register.
 
 The interval-end pulse reaches every slice in the same cycle. Let p be the
 cycle in which it stands in the slice's input register. The descriptor or
